@@ -126,10 +126,7 @@ foreach net [$top getNets] {
 }
 
 # GLOBAL ROUTE
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
-dict for {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_global_route_layers
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
 
@@ -142,15 +139,18 @@ report_worst_slack -min -digits 3
 
 # REPAIR AT GLOBAL ROUTE
 # Hold is repaired with the case on scan_en lifted, so that the shift paths
-# into the scan inputs are covered as well. Legalizing the new buffers and
-# routing them again can take back a few ps, so the repair is repeated, at most
-# three times, until setup and hold are both met.
+# into the scan inputs are covered as well. Setup is repaired to a margin,
+# because the long result and read-data nets came out up to 0.28 ns slower
+# once extracted than on the global route's estimate (run top-be-2: +0.042 ns
+# at global route, -0.236 ns extracted). Legalizing the new buffers and routing
+# them again can take back a few ps, so the repair is repeated, at most three
+# times, until setup reaches the margin and hold is met.
 for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   if {$round == 1} {
     repair_design
   }
-  repair_timing -setup -verbose
+  repair_timing -setup -setup_margin $route_setup_margin -verbose
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $route_hold_margin -verbose
   set_case_analysis 0 [get_ports scan_en]
@@ -163,7 +163,7 @@ for {set round 1} {$round <= 3} {incr round} {
   report_worst_slack -max -digits 3
   report_tns -max -digits 3
   report_worst_slack -min -digits 3
-  if {[sta::worst_slack_cmd max] >= 0.0 && [sta::worst_slack_cmd min] >= 0.0} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $route_setup_margin && [sta::worst_slack_cmd min] >= 0.0} {
     break
   }
 }
@@ -183,32 +183,7 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup_slack < $route_setup_limit || $hold_slack < 0.0} {
   error "global route leaves setup $setup_slack ns and hold $hold_slack ns, detailed routing not started"
 }
-detailed_route -output_drc $build/reports/4_route_drc.rpt -droute_end_iter 64 -verbose 1
-write_db $build/4_2_droute.odb
-if {[detailed_route_num_drvs] > 0} {
-  error "detailed routing left [detailed_route_num_drvs] violations, see $build/reports/4_route_drc.rpt"
-}
-
-# ANTENNAS AFTER ROUTING
-# Nets that detailed routing has lengthened get diodes and are routed again.
-set round 0
-while {[set violations [check_antennas]] != 0} {
-  if {![string is integer -strict $violations]} {
-    error "check_antennas reports $violations"
-  }
-  if {$round == 3} {
-    puts "route: $violations antenna violations left after $round rounds of repair"
-    break
-  }
-  repair_antennas -iterations 1 -ratio_margin 10
-  global_connect
-  detailed_route -output_drc $build/reports/4_route_drc.rpt -droute_end_iter 64 -verbose 1
-  if {[detailed_route_num_drvs] > 0} {
-    error "detailed routing left [detailed_route_num_drvs] violations after antenna repair"
-  }
-  incr round
-}
-check_antennas -report_file $build/reports/4_route_antennas.rpt
+route_in_detail $build 4_route
 
 # FILL
 # Plain fill only, since the kit's decap cells break M1.b.

@@ -82,6 +82,48 @@ set hold_margin 0.07
 set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
 set route_setup_limit -0.1    ;# ns, worst setup slack at global route to go on
 set route_hold_margin 0.03
+set route_setup_margin 0.35   ;# ns, setup repaired to at global route, above the 0.28 ns lost to extraction
+set eco_setup_margin 0.03     ;# ns, setup repaired to on the extracted routed database
 set route_repair_margin 20    ;# percent of the slew and capacitance limits
 set tie_reach 20.0            ;# um, from an SRAM pin edge to its tie cell
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ROUTING STEPS
+# Shared by the route stage and the ECO in the final stage.
+proc set_global_route_layers {} {
+  global min_signal_layer max_signal_layer route_adjustments
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+  dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# Detailed routing, then diodes on the nets that routing has lengthened and
+# routing again, at most three rounds. The database is written after the first
+# detailed route as STEP_droute.odb, so that a failed run can be read.
+proc route_in_detail {build step} {
+  set drc $build/reports/${step}_drc.rpt
+  detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
+  write_db $build/${step}_droute.odb
+  if {[detailed_route_num_drvs] > 0} {
+    error "detailed routing left [detailed_route_num_drvs] violations, see $drc"
+  }
+  set round 0
+  while {[set violations [check_antennas]] != 0} {
+    if {![string is integer -strict $violations]} {
+      error "check_antennas reports $violations"
+    }
+    if {$round == 3} {
+      puts "$step: $violations antenna violations left after $round rounds of repair"
+      break
+    }
+    repair_antennas -iterations 1 -ratio_margin 10
+    global_connect
+    detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
+    if {[detailed_route_num_drvs] > 0} {
+      error "detailed routing left [detailed_route_num_drvs] violations after antenna repair"
+    }
+    incr round
+  }
+  check_antennas -report_file $build/reports/${step}_antennas.rpt
+}

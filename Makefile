@@ -68,12 +68,17 @@ $(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.sha256
 	$(call run_stage,floorplan)
 
 # LATER STAGES
-# Each reads the database of the stage before it.
+# Each reads the database of the stage before it. A stage's stamp also holds
+# the scripts that its own script sources.
+sourced_cts := $(wildcard flow/$(BLOCK)/clock_trunk.tcl)
+sourced_route := $(wildcard flow/$(BLOCK)/estimates.tcl)
+sourced_final := $(sourced_route)
+
 define later_stage
 $(1): $(BUILD)/$(2).odb
 
-$(BUILD)/$(2).sha256: $(BUILD)/$(3).odb $(stage_inputs) flow/$(BLOCK)/$(1).tcl FORCE
-	$$(call stamp,$(BUILD)/$(3).odb $(stage_inputs) flow/$(BLOCK)/$(1).tcl,DESIGN=$(design_hash) THREADS=$(THREADS))
+$(BUILD)/$(2).sha256: $(BUILD)/$(3).odb $(stage_inputs) flow/$(BLOCK)/$(1).tcl $(sourced_$(1)) FORCE
+	$$(call stamp,$(BUILD)/$(3).odb $(stage_inputs) flow/$(BLOCK)/$(1).tcl $(sourced_$(1)),DESIGN=$(design_hash) THREADS=$(THREADS))
 
 $(BUILD)/$(2).odb: $(BUILD)/$(2).sha256
 	$$(call run_stage,$(1))

@@ -30,6 +30,7 @@ proc cell_state {inst} {
 }
 
 if {$eco_setup < 0.0 || $eco_hold < 0.0} {
+  source flow/thp_top/estimates.tcl
   remove_fillers
   set cells_before {}
   foreach inst [$top getInsts] {

@@ -1,3 +1,4 @@
+source flow/thp_top/estimates.tcl
 set top [ord::get_db_block]
 set dbu [$top getDbUnitsPerMicron]
 set row_h [expr {double([[[lindex [$top getRows] 0] getSite] getHeight]) / $dbu}]

@@ -179,6 +179,46 @@ that far.
      - —
      - —
      - 376,154 um2 cells
+   * - Tile rebuilt from synthesis, 4 threads
+     - tile-be-9
+     - 72d3cfa
+     - final, GDS and views
+     - +0.225 ns
+     - 0
+     - +0.060 ns
+     - 0
+     - 0 (router), 0 antenna
+     - 293,447 um2
+   * - Top rebuilt, setup margin and ECO
+     - top-be-3
+     - 7320970
+     - final, GDS and hand-off views
+     - −0.174 ns after the ECO
+     - −0.189 ns
+     - +0.014 ns
+     - 0
+     - 0 (router), 0 antenna
+     - —
+   * - Top, calibrated estimates
+     - top-be-4
+     - 816006a
+     - final, GDS and hand-off views
+     - +0.656 ns
+     - 0
+     - +0.040 ns
+     - 0
+     - 0 (router), 0 antenna
+     - 388,089 um2 cells, 52.7% with outlines
+   * - Tile sign-off
+     - tile-so-6
+     - 72d3cfa
+     - SIGNOFF PASS, 27 checks passed
+     - +0.228 ns
+     - 0
+     - +0.058 ns
+     - —
+     - 0 (KLayout)
+     - 293,447 um2
 
 Records:
 
@@ -188,6 +228,6 @@ Records:
 - :doc:`thp_tile_freeze` for tile-be-7 and tile-be-8, at the frozen outline
 - :doc:`thp_top_place` for the top's placement runs
 - :doc:`thp_top_cts` for the top's clock trunk and tree, top-cts-1 to top-cts-8 and top-be-1
-- :doc:`thp_top_route` for top-be-1 and top-be-2
-- :doc:`signoff_runs` for tile-so-3 to tile-so-5 and top-so-1
+- :doc:`thp_top_route` for top-be-1 to top-be-4 and tile-be-9
+- :doc:`signoff_runs` for tile-so-3 to tile-so-6 and top-so-1 to top-so-2
 - :doc:`trial_synthesis` for the first synthesis of both levels

@@ -1,10 +1,15 @@
 Top routing and GDS
 ===================
 
-The top was taken from its clock tree database (run top-be-1, see the clock
-tree record) through the route and final stages and streamed to GDS with
-``make route final gds BLOCK=thp_top`` at eight threads. The tile views,
-layout and netlist are those of run tile-be-8.
+Runs top-be-1 and top-be-2 took the top from its clock tree database (run
+top-be-1, see the clock tree record) through the route and final stages and
+streamed it to GDS with ``make route final gds BLOCK=thp_top`` at eight
+threads, with the tile views, layout and netlist of run tile-be-8. Runs
+top-be-3 and top-be-4 rebuilt the top from synthesis with
+``make final gds handoff BLOCK=thp_top`` on the tile of run tile-be-9, which
+``make final gds views BLOCK=thp_tile`` rebuilt at four threads from commit
+72d3cfa with the same figures as tile-be-8 (+0.225 ns, +0.060 ns, 22,086
+cells). Run top-be-4 is the layout signed off as run top-so-2.
 
 .. image:: thp_top_route.png
    :width: 700
@@ -33,6 +38,18 @@ Runs
      - 0 overflow after 28 extra iterations
      - −0.236 ns extracted
      - +0.046 ns
+   * - top-be-3
+     - 7320970
+     - final and GDS, with the ECO
+     - 0 overflow after 27 extra iterations
+     - −0.214 ns routed, −0.174 ns after the ECO
+     - +0.014 ns after the ECO
+   * - top-be-4
+     - 816006a
+     - final, GDS and hand-off views
+     - 0 overflow after 27 extra iterations
+     - +0.656 ns extracted
+     - +0.040 ns
 
 top-be-1. The first global route pass left 169,774 overflows, nearly all on
 Metal3 along the spine-facing edges of the tiles, where the dispatch and
@@ -122,3 +139,139 @@ Checks on the layout
 
 Not run on this layout: the strict antenna deck from the kit's rule decks,
 which sees the antenna at the tile edge that sign-off does not.
+
+Setup margin and ECO (top-be-3)
+-------------------------------
+
+The route stage now repairs setup at global route to a margin of 0.35 ns,
+above the 0.28 ns that top-be-2 lost to extraction, and the final stage
+repairs what the extracted route still misses by an ECO: fill is removed,
+``repair_timing`` works on the route stage's extracted parasitics, only new
+and resized cells are legalized, the changed nets are routed again globally
+and in detail, and fill is put back. The ECO was first run on the routed tile
+with 0.25 ns more setup uncertainty than its constraints (scratch run, not a
+flow run): −0.025 ns became +0.079 ns after one resize and 4 rerouted nets, with
+0 router and 0 antenna violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point, top-be-3
+     - Parasitics
+     - Setup, slow
+     - TNS
+     - Hold, fast
+   * - Global route
+     - global route
+     - −2.264 ns
+     - −22.745 ns
+     - −0.028 ns
+   * - Repair round 1
+     - global route
+     - +0.036 ns
+     - 0
+     - +0.039 ns
+   * - Repair round 2
+     - global route
+     - +0.386 ns
+     - 0
+     - +0.039 ns
+   * - Routed
+     - extracted
+     - −0.214 ns
+     - −0.264 ns
+     - +0.040 ns
+   * - After the ECO
+     - extracted
+     - −0.174 ns
+     - −0.189 ns
+     - +0.014 ns
+
+The margin did not hold: the worst path, from ``apb_paddr[3]`` through the
+APB read mux into ``apb_prdata[22]``, lost 0.6 ns to extraction. Along it a
+``sg13g2_nand4_1`` drives 0.120 pF with a 2.17 ns slew. The ECO swapped pins
+on 4 cells, which on its estimate of the rerouted nets met by +0.037 ns, and
+gained 0.040 ns once extracted.
+
+Calibrated estimates (top-be-4)
+-------------------------------
+
+The cause is the estimate of horizontal wiring. On the routed top-be-3 the
+extracted wire capacitance of every signal net longer than 150 um was set
+against its placement estimate (``estimate_parasitics -placement``) in a
+scratch session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - Extracted over estimate, median
+   * - Horizontal two-pin, over 200 um
+     - 1,619
+     - 1.29
+   * - Vertical two-pin, over 200 um
+     - 1,292
+     - 1.04
+   * - All, 300 to 600 um
+     - 2,597
+     - 1.12
+   * - All, over 1,200 um
+     - 1,186
+     - 1.25
+
+Summed over the whole design the extracted capacitance (1,139 pF on 6.43 m of
+wire) matches the per-layer values within 1%, so the per-layer values are
+right on average. The excess is on Metal3, the only horizontal signal layer,
+which carries 3.47 m of the wire and crowds in the spine and the channels.
+The net from the ``sg13g2_nand4_1`` above is 421 um long and straight, with
+0.082 pF estimated and 0.114 pF extracted.
+
+``flow/thp_top/estimates.tcl`` raises, for the top's repairs only, the
+horizontal signal wire of the placement estimate by 1.29 and Metal3 of the
+global route's estimate by 1.22 (which with Metal3's own value gives the same
+figure against the placement estimate). Extraction is unchanged. The route
+stage and the ECO read it, and the stamps of the stages hold the scripts that
+their own scripts source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point, top-be-4
+     - Parasitics
+     - Setup, slow
+     - TNS
+     - Hold, fast
+   * - Global route
+     - global route, calibrated
+     - −2.413 ns
+     - −33.696 ns
+     - −0.005 ns
+   * - Repair round 1
+     - global route, calibrated
+     - +0.027 ns
+     - 0
+     - +0.041 ns
+   * - Repair round 2
+     - global route, calibrated
+     - +0.364 ns
+     - 0
+     - +0.041 ns
+   * - Routed
+     - extracted
+     - +0.656 ns
+     - 0
+     - +0.040 ns
+
+Extracted setup is now 0.29 ns better than the calibrated estimate, so the
+calibration errs to the safe side, and the ECO found nothing to repair.
+Global routing converged to 0 overflow after 27 extra iterations. The
+electrical repair ahead of global routing added 648 buffers; at global route
+``repair_design`` added 360, and two rounds of ``repair_timing`` 11 buffers
+and 9 hold buffers and resized 54 cells. Antenna repair added 251
+diodes and 67 jumpers on the global route, and two rounds after detailed
+routing 34 and 3 diodes, leaving 0 violations. Detailed routing ended with 0
+violations on 6.47 m of wire. The routed top has 20,938 cells in
+388,089 um² (52.7% with the SRAM and tile outlines). The route stage took 20
+minutes and the whole top 61 minutes from synthesis, on this machine at
+eight threads.

@@ -1,18 +1,29 @@
 # ECO ON THE ROUTED DATABASE
 # Long nets can come out slower once extracted than on the global route's
-# estimate. Where the route stage's extracted timing misses, the misses are
-# repaired on those parasitics: fill is taken out, repair_timing sizes and
-# buffers, only new and resized cells are legalized (every other cell is
-# locked), the wires of each net whose pins changed or moved are destroyed,
-# and those nets are routed again, globally and in detail. The database is
-# then written as 4_3_eco.odb.
+# estimate. Where the route stage's extracted timing or electrical limits
+# miss, the misses are repaired on those parasitics: fill is taken out,
+# repair_design and repair_timing size and buffer, only new and resized cells
+# are legalized (every other cell is locked), the wires of each net whose pins
+# changed or moved are destroyed, and those nets are routed again, globally
+# and in detail. The database is then written as 4_3_eco.odb.
 set top [ord::get_db_block]
 foreach corner $corners {
   read_spef -corner $corner $build/parasitics/4_route.$corner.spef
 }
 set eco_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set eco_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "final: routed and extracted, setup %.3f ns, hold %.3f ns" $eco_setup $eco_hold]
+
+# Slew, capacitance and fanout limits count too: repair_timing's load
+# splitting at global route left buffers with up to 20 loads, and extraction
+# put four pins up to 0.031 ns over the slow corner's slew limit (run top-be-4).
+# The fanout count is read from the report, whose lines name each violator.
+utl::teeStringBegin
+report_check_types -max_fanout -violators
+set fanout_report [utl::teeStringEnd]
+set eco_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                          + [regexp -all {\(VIOLATED\)} $fanout_report]}]
+puts [format "final: routed and extracted, setup %.3f ns, hold %.3f ns, %d slew, capacitance and fanout violations" \
+  $eco_setup $eco_hold $eco_electrical]
 
 proc net_pins {net} {
   set pins {}
@@ -29,9 +40,12 @@ proc cell_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-if {$eco_setup < 0.0 || $eco_hold < 0.0} {
-  source flow/thp_top/estimates.tcl
-  remove_fillers
+# One round of changes on the routed database. The script runs between the
+# start and end of an incremental global route; afterwards only new and
+# changed cells are legalized, and every net whose pins changed or moved is
+# routed again. STEP names its reports and its routed database.
+proc eco_round {step script} {
+  global top build legalize_reach
   set cells_before {}
   foreach inst [$top getInsts] {
     dict set cells_before [$inst getName] [cell_state $inst]
@@ -45,10 +59,7 @@ if {$eco_setup < 0.0 || $eco_hold < 0.0} {
 
   set_global_route_layers
   global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin -verbose
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $route_hold_margin -verbose
-  set_case_analysis 0 [get_ports scan_en]
+  uplevel #0 $script
 
   set locked {}
   foreach inst [$top getInsts] {
@@ -95,9 +106,88 @@ if {$eco_setup < 0.0 || $eco_hold < 0.0} {
       }
     }
   }
-  puts "final: ECO changed or added $changed_cells cells, $touched nets to route again ($destroyed still had wires)"
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
-  route_in_detail $build 4_3_eco
+  puts "final: $step changed or added $changed_cells cells, $touched nets to route again ($destroyed still had wires)"
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_$step.rpt
+  route_in_detail $build $step
+}
+
+# The cells whose pins an antenna report marks as over the limit.
+proc antenna_cells {report} {
+  set handle [open $report]
+  set cells {}
+  set pin ""
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)/[^/\s]+\s} $line -> cell]} {
+      set pin $cell
+    } elseif {[string match "*(VIOLATED)*" $line]} {
+      if {$pin eq ""} {
+        close $handle
+        error "antenna report $report: a violation before any pin"
+      }
+      set name [string map [list "\\" ""] $pin]
+      if {$name ni $cells} {
+        lappend cells $name
+      }
+    }
+  }
+  close $handle
+  return $cells
+}
+
+# The next drive strength of a cell's family (sg13g2_buf_1 to sg13g2_buf_2).
+proc stronger_master {master} {
+  if {![regexp {^(.*_)([0-9]+)$} $master -> family drive]} {
+    error "no drive strength in the name $master"
+  }
+  foreach next [list [expr {$drive * 2}] [expr {$drive * 4}] [expr {$drive * 8}]] {
+    set found [[ord::get_db] findMaster $family$next]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  error "no stronger cell than $master"
+}
+
+set eco_changed 0
+if {$eco_setup < 0.0 || $eco_hold < 0.0 || $eco_electrical > 0} {
+  source flow/thp_top/estimates.tcl
+  remove_fillers
+  set eco_changed 1
+  eco_round 4_3_eco {
+    repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -verbose
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $route_hold_margin -verbose
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
+# ANTENNA GATES
+# A diode beside a pin does not always bring its ratio under the limit: after
+# the ECO of run top-be-5 one buffer input kept a Metal2 ratio of 206.75
+# against 200 through three rounds of diodes. The cell behind each pin still
+# over the limit takes the next drive strength of its family, whose larger
+# gate area lowers the ratio, and its nets are routed again.
+if {[set antenna_left [check_antennas -report_file $build/reports/4_4_antenna_before.rpt]] > 0} {
+  set antenna_gates [antenna_cells $build/reports/4_4_antenna_before.rpt]
+  if {![llength $antenna_gates]} {
+    error "check_antennas reports $antenna_left violations and the report names no pin"
+  }
+  if {!$eco_changed} {
+    remove_fillers
+    set eco_changed 1
+  }
+  eco_round 4_4_antenna {
+    foreach name $antenna_gates {
+      set inst [$top findInst $name]
+      set master [stronger_master [[$inst getMaster] getName]]
+      puts "final: [$inst getName] from [[$inst getMaster] getName] to [$master getName] for its antenna ratio"
+      $inst swapMaster $master
+    }
+  }
+}
+
+if {$eco_changed} {
   filler_placement $fill_cells
   global_connect
   check_placement

@@ -145,7 +145,11 @@ report_worst_slack -min -digits 3
 # once extracted than on the global route's estimate (run top-be-2: +0.042 ns
 # at global route, -0.236 ns extracted). Legalizing the new buffers and routing
 # them again can take back a few ps, so the repair is repeated, at most three
-# times, until setup reaches the margin and hold is met.
+# times, until setup reaches the margin and hold is met. Each round ends with
+# an electrical repair to the margin used ahead of global routing, because
+# repair_timing's load splitting left buffers with 11 and 20 loads against the
+# limit of 8, and four pins came out up to 0.031 ns over the slow corner's
+# slew limit once extracted (run top-be-4).
 for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   if {$round == 1} {
@@ -155,6 +159,7 @@ for {set round 1} {$round <= 3} {incr round} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $route_hold_margin -verbose
   set_case_analysis 0 [get_ports scan_en]
+  repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
   detailed_placement -max_displacement $legalize_reach
   optimize_mirroring
   global_connect
@@ -168,6 +173,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 10

@@ -209,6 +209,16 @@ that far.
      - 0
      - 0 (router), 0 antenna
      - 388,089 um2 cells, 52.7% with outlines
+   * - Top, electrical ECO
+     - top-be-5
+     - 816006a with the ECO trigger and repair_design of a06fcc6
+     - final and GDS; 23 trunk nets open after the ECO
+     - +0.975 ns
+     - 0
+     - +0.031 ns
+     - 0
+     - 0 (router), 1 antenna
+     - —
    * - Tile sign-off
      - tile-so-6
      - 72d3cfa

@@ -33,6 +33,11 @@ level, most of it in the Verilator builds of the gate-level benches.
      - a0e0249
      - no verdict by the end of the session
      - crossings, equiv, lvs (all three mended or listed since), rtl (same tool limit as equiv)
+   * - tile-so-6
+     - ``thp_tile``, tile-be-9
+     - 72d3cfa
+     - SIGNOFF PASS, 27 passed
+     - none
 
 tile-so-3
 ---------
@@ -103,6 +108,19 @@ parasitics, electrical, corners and slack when the session ended. Bench,
 coverage, mutants, gate-level simulation, DRC, power, IR drop and record had
 not reported, so the tile is not signed off either, and the top's levels and
 lvs checks, which need a passing tile run, could not pass.
+
+tile-so-6
+---------
+
+The tile rebuilt from synthesis at four threads (tile-be-9), with the bench
+of tile-so-5, passed every check: lock, design, size, structure, crossings,
+placement, equiv, antenna, lvs, coverage (100% of lines and branches), bench
+(13 of 13), grid, drc, rtl, routing, parasitics, corners, electrical, slack,
+exceptions, constrained, clocks, sdc, gatesim (20 of 20), power (21.43 mW),
+ir (0.1145%, 1.374 mV) and mutants (100% of the draw, 100% in control). The
+run took 47 minutes at ``-j 5``. Its figures are the tile's rows in
+``runs/signoff.csv``, so the record check compares later runs with them. The
+verdict lines are in ``runs/excerpts/tile-so-6.txt``.
 
 Not run
 -------

@@ -50,6 +50,12 @@ Runs
      - 0 overflow after 27 extra iterations
      - +0.656 ns extracted
      - +0.040 ns
+   * - top-be-5
+     - 816006a with the ECO trigger and repair_design of a06fcc6
+     - final and GDS, with the ECO
+     - as top-be-4
+     - +0.975 ns (sign-off)
+     - +0.031 ns (sign-off)
 
 top-be-1. The first global route pass left 169,774 overflows, nearly all on
 Metal3 along the spine-facing edges of the tiles, where the dispatch and
@@ -275,3 +281,35 @@ violations on 6.47 m of wire. The routed top has 20,938 cells in
 388,089 um² (52.7% with the SRAM and tile outlines). The route stage took 20
 minutes and the whole top 61 minutes from synthesis, on this machine at
 eight threads.
+
+Electrical ECO (top-be-5)
+-------------------------
+
+Sign-off run top-so-2 on top-be-4 failed only its electrical check: four pins
+up to 0.031 ns over the slow corner's slew limit of 2.507 ns (``wire20798/A``,
+``_8446_/Y``, ``_7864_/B``, ``_7862_/Y``) and two buffers that
+``repair_timing`` had made to split loads, ``split25078`` with 20 loads and
+``split25081`` with 11, against a fanout limit of 8. The final stage's ECO
+was then also started by slew, capacitance and fanout violations, and began
+with ``repair_design`` to a 20% margin. On top-be-4's routed database it
+resized 12 cells and added 91 buffers, and 205 nets were routed again with 0
+router violations. ``signoff run --only antenna,electrical,slack,routing`` on
+the result found:
+
+- slack: pass, setup +0.975 ns, hold +0.031 ns;
+- antenna: one ECO buffer input, ``wire25136/A``, at a Metal2 ratio of
+  206.75 against 200, which three rounds of diodes had not cleared;
+- electrical: one ECO buffer, ``wire25129``, driving 321.3 fF against 300;
+- routing: 23 clock trunk nets open at their repeaters' or taps' pins, and 42
+  minimum-area faults on trunk nets (Metal2, Metal3, Metal4).
+
+The trunk's cells were unchanged (the 249 ``clock_*`` cells have the same
+masters and places before and after) and their nets were not among those the
+ECO destroyed, so the damage came from the detailed router's incremental pass
+in a session that read the routed database, not from the edits. The cause was
+not found. The ECO is therefore not used for the layout signed off: the route
+stage now ends each repair round with the same electrical repair
+(top-be-6), so that the final stage has nothing to repair, and sign-off's
+routing check judges any layout on which the ECO does run. The final stage
+also sizes up the cell behind any pin still over an antenna limit after the
+diode rounds; that step has not yet run on a layout.

@@ -144,13 +144,16 @@ report_worst_slack -min -digits 3
 # because the long result and read-data nets came out up to 0.28 ns slower
 # once extracted than on the global route's estimate (run top-be-2: +0.042 ns
 # at global route, -0.236 ns extracted). Legalizing the new buffers and routing
-# them again can take back a few ps, so the repair is repeated, at most three
-# times, until setup reaches the margin and hold is met. Each round ends with
+# them again can take back a few ps, so the repair is repeated until setup
+# reaches the margin and hold is met. Each round ends with
 # an electrical repair to the margin used ahead of global routing, because
 # repair_timing's load splitting left buffers with 11 and 20 loads against the
 # limit of 8, and four pins came out up to 0.031 ns over the slow corner's
-# slew limit once extracted (run top-be-4).
-for {set round 1} {$round <= 3} {incr round} {
+# slew limit once extracted (run top-be-4). Legalizing and routing that
+# repair's buffers again left three pins over the slew limit (run top-be-6),
+# so a round also needs no slew, capacitance or fanout violation to be the
+# last, and there are at most four.
+for {set round 1} {$round <= 4} {incr round} {
   global_route -start_incremental
   if {$round == 1} {
     repair_design
@@ -169,11 +172,14 @@ for {set round 1} {$round <= 3} {incr round} {
   report_worst_slack -max -digits 3
   report_tns -max -digits 3
   report_worst_slack -min -digits 3
-  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $route_setup_margin && [sta::worst_slack_cmd min] >= 0.0} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+  set electrical [regexp -all {\(VIOLATED\)} [utl::teeStringEnd]]
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $route_setup_margin && [sta::worst_slack_cmd min] >= 0.0
+      && $electrical == 0} {
     break
   }
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 10

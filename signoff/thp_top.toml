@@ -32,6 +32,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
+# The kit's extra DRC rules are left out at the top, as the command does at a
+# release for a design of over 10,000 cells. On the 11.1 mm2 top they ran for
+# over 80 minutes on one core in run top-so-2 (five of their six decks clean
+# on top-be-4's GDS, the sixth unfinished when the run was stopped). The main
+# rules run in full, and the tile runs the extra rules too.
+[decks]
+extra_rules = false
+
 # Sustained window of the workload run, after the coefficient load over APB
 [power]
 from_ns = "workload_start_ns"

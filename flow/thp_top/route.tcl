@@ -152,7 +152,9 @@ report_worst_slack -min -digits 3
 # slew limit once extracted (run top-be-4). Legalizing and routing that
 # repair's buffers again left three pins over the slew limit (run top-be-6),
 # so a round also needs no slew, capacitance or fanout violation to be the
-# last, and there are at most four.
+# last, and there are at most four. Those three pins are on the scan_en tree,
+# which repair_design passes over while the case holds scan_en at 0 (run
+# top-be-7), so the case is lifted for the electrical repair as for hold.
 for {set round 1} {$round <= 4} {incr round} {
   global_route -start_incremental
   if {$round == 1} {
@@ -161,8 +163,8 @@ for {set round 1} {$round <= 4} {incr round} {
   repair_timing -setup -setup_margin $route_setup_margin -verbose
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $route_hold_margin -verbose
-  set_case_analysis 0 [get_ports scan_en]
   repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
+  set_case_analysis 0 [get_ports scan_en]
   detailed_placement -max_displacement $legalize_reach
   optimize_mirroring
   global_connect

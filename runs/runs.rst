@@ -219,6 +219,26 @@ that far.
      - 0
      - 0 (router), 1 antenna
      - —
+   * - Top, electrical repair in each round
+     - top-be-6
+     - a06fcc6
+     - global route, stopped: three pins over the slew limit
+     - +0.438 ns (global route)
+     - 0
+     - +0.041 ns
+     - —
+     - —
+     - —
+   * - Top, repair rounds until no electrical violation
+     - top-be-7
+     - c99235a
+     - detailed route, stopped: the same three pins after four rounds
+     - +0.438 ns (global route)
+     - 0
+     - +0.041 ns
+     - —
+     - —
+     - —
    * - Tile sign-off
      - tile-so-6
      - 72d3cfa

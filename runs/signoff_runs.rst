@@ -38,6 +38,11 @@ level, most of it in the Verilator builds of the gate-level benches.
      - 72d3cfa
      - SIGNOFF PASS, 27 passed
      - none
+   * - top-so-2
+     - ``thp_top``, top-be-4
+     - 6e83f45
+     - stopped after 2 h 5 min, in drc
+     - electrical, slack (a pending row that no longer failed)
 
 tile-so-3
 ---------
@@ -117,10 +122,39 @@ of tile-so-5, passed every check: lock, design, size, structure, crossings,
 placement, equiv, antenna, lvs, coverage (100% of lines and branches), bench
 (13 of 13), grid, drc, rtl, routing, parasitics, corners, electrical, slack,
 exceptions, constrained, clocks, sdc, gatesim (20 of 20), power (21.43 mW),
-ir (0.1145%, 1.374 mV) and mutants (100% of the draw, 100% in control). The
+ir (0.1145%, 1.374 mV) and mutants (100% of the draw and 100% in control
+with both benches, 96.7% and 95.0% by the design's own bench alone, which is
+what binds at a release). The
 run took 47 minutes at ``-j 5``. Its figures are the tile's rows in
 ``runs/signoff.csv``, so the record check compares later runs with them. The
 verdict lines are in ``runs/excerpts/tile-so-6.txt``.
+
+top-so-2
+--------
+
+The first full run of the top on a layout that meets setup (top-be-4, +0.656
+ns extracted) passed lock, design, size, structure, crossings, antenna,
+placement, grid, parasitics, corners, bench (14 of 14), lvs (11 of 11, with
+the passing tile run), coverage, clocks, constrained, exceptions, sdc, power,
+routing, macros (11 of 11), gatesim (20 of 20), ir and mutants. It failed:
+
+- electrical, 11 of 19 items: four pins up to 0.031 ns over the slow
+  corner's slew limit of 2.507 ns, and two load-splitting buffers of
+  ``repair_timing`` with 20 and 11 loads against 8, in both modes;
+- slack, 39 of 40 items: setup and hold passed at every corner, and the
+  check asked for the pending row ``thp_top:slack`` to be removed.
+
+Of the drc decks, the main rules (front end, back end, wells) and five of the
+six extra decks had ended with 0 markers when the run was stopped after 2 h
+5 min; the sixth extra deck had then run for 80 minutes without output, and
+equiv, rtl, levels and record had not reported. The run was stopped because
+its layout was replaced (see top-be-5 to top-be-8 in the route record), so it
+wrote no record.
+
+A probe with the strict antenna deck of the tool's notes on top-be-4's GDS
+(the kit's antenna deck with diodes counted only on the gate's own net, run
+in KLayout outside the flow for 16 minutes) gave 0 markers. It was not seen
+to fail on a bad input, so it stands as a reading, not as a check.
 
 Not run
 -------

@@ -313,3 +313,19 @@ stage now ends each repair round with the same electrical repair
 routing check judges any layout on which the ECO does run. The final stage
 also sizes up the cell behind any pin still over an antenna limit after the
 diode rounds; that step has not yet run on a layout.
+
+Electrical repair at global route (top-be-6 to top-be-8)
+--------------------------------------------------------
+
+top-be-6 ended each repair round at global route with ``repair_design`` to
+the 20% margin. After two rounds setup was +0.438 ns and hold +0.041 ns, so
+the loop stopped, with three pins still over the slew limit on the global
+route's estimate (``fanout23412/A`` 2.733 ns, ``fanout23478/A`` 2.642 ns,
+``fanout23471/A`` 2.550 ns). It was stopped before detailed routing. In
+top-be-7 a round had to leave no slew, capacitance or fanout violation to be
+the last, and four rounds left the same three pins, because ``repair_design``
+repaired 0 nets. The three buffers load one net, driven by a
+``sg13g2_buf_2`` at the core's west edge over 1,000 um away: the
+``scan_en`` tree, which the case analysis holds at 0 in function mode, and
+``repair_design`` passes over constant nets. It was stopped in detailed
+routing. top-be-8 lifts the case for the electrical repair, as for hold.

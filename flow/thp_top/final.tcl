@@ -16,12 +16,39 @@ set eco_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # Slew, capacitance and fanout limits count too: repair_timing's load
 # splitting at global route left buffers with up to 20 loads, and extraction
 # put four pins up to 0.031 ns over the slow corner's slew limit (run top-be-4).
-# The fanout count is read from the report, whose lines name each violator.
-utl::teeStringBegin
-report_check_types -max_fanout -violators
-set fanout_report [utl::teeStringEnd]
+# The timer counts antenna diodes as loads, and sign-off does not, so each
+# fanout violator in the report is counted again without its diodes (two nets
+# of run top-be-8 were over the limit only with their diodes).
+proc fanout_violations {} {
+  utl::teeStringBegin
+  report_check_types -max_fanout -violators
+  set report [utl::teeStringEnd]
+  set count 0
+  set read 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+([0-9]+)\s+([0-9]+)\s+-?[0-9]+ \(VIOLATED\)} $line -> pin limit fanout]} {
+      continue
+    }
+    incr read
+    set loads 0
+    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == input"] {
+      if {[get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    incr loads [llength [get_ports -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]
+    puts "final: $pin drives $loads loads besides diodes, limit $limit"
+    if {$loads > $limit} {
+      incr count
+    }
+  }
+  if {$read != [regexp -all {\(VIOLATED\)} $report]} {
+    error "final: $read of [regexp -all {\(VIOLATED\)} $report] fanout violation lines read"
+  }
+  return $count
+}
 set eco_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-                          + [regexp -all {\(VIOLATED\)} $fanout_report]}]
+                          + [fanout_violations]}]
 puts [format "final: routed and extracted, setup %.3f ns, hold %.3f ns, %d slew, capacitance and fanout violations" \
   $eco_setup $eco_hold $eco_electrical]
 

@@ -9,7 +9,7 @@ top-be-3 and top-be-4 rebuilt the top from synthesis with
 ``make final gds handoff BLOCK=thp_top`` on the tile of run tile-be-9, which
 ``make final gds views BLOCK=thp_tile`` rebuilt at four threads from commit
 72d3cfa with the same figures as tile-be-8 (+0.225 ns, +0.060 ns, 22,086
-cells). Run top-be-4 is the layout signed off as run top-so-2.
+cells). Run top-be-8 is the layout of sign-off run top-so-3.
 
 .. image:: thp_top_route.png
    :width: 700
@@ -50,6 +50,12 @@ Runs
      - 0 overflow after 27 extra iterations
      - +0.656 ns extracted
      - +0.040 ns
+   * - top-be-8
+     - c9eb9ee (final stage of 4539aef)
+     - final, GDS and hand-off views
+     - 0 overflow after 27 extra iterations
+     - +0.540 ns extracted
+     - +0.029 ns
    * - top-be-5
      - 816006a with the ECO trigger and repair_design of a06fcc6
      - final and GDS, with the ECO
@@ -329,3 +335,46 @@ repaired 0 nets. The three buffers load one net, driven by a
 ``scan_en`` tree, which the case analysis holds at 0 in function mode, and
 ``repair_design`` passes over constant nets. It was stopped in detailed
 routing. top-be-8 lifts the case for the electrical repair, as for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point, top-be-8
+     - Parasitics
+     - Setup, slow
+     - TNS
+     - Hold, fast
+   * - Global route
+     - global route, calibrated
+     - −2.413 ns
+     - −33.696 ns
+     - −0.005 ns
+   * - Repair round 1
+     - global route, calibrated
+     - −0.063 ns
+     - —
+     - +0.042 ns
+   * - Repair round 2
+     - global route, calibrated
+     - +0.394 ns
+     - 0
+     - +0.042 ns
+   * - Routed
+     - extracted
+     - +0.540 ns
+     - 0
+     - +0.029 ns
+
+After round 1, four pins were over the slew limit and one over the
+capacitance limit on the global route's estimate; after round 2 none were.
+The electrical repair of round 1 added 214 buffers and that of round 2 11.
+Antenna repair then added 232 diodes and 64 jumpers on the global route, and
+two rounds after detailed routing 36 and 2 diodes, leaving 0 violations.
+
+The first final stage of top-be-8 found two nets over the fanout limit of 8
+(14 and 10 loads) on the extracted route and started the ECO; it was stopped.
+Both nets are over the limit only with their antenna diodes (4 and 6 loads
+without), which the timer counts as loads and sign-off does not. The final
+stage now counts fanout as sign-off does, found 0 slew, capacitance and
+fanout violations, and ran no ECO. The routed top has 21,146 cells in
+393,191 um² (52.8% with the SRAM and tile outlines) and 6.47 m of wire.

@@ -352,7 +352,7 @@ routing. top-be-8 lifts the case for the electrical repair, as for hold.
    * - Repair round 1
      - global route, calibrated
      - −0.063 ns
-     - —
+     - −0.063 ns
      - +0.042 ns
    * - Repair round 2
      - global route, calibrated

@@ -111,7 +111,7 @@ Test pins
 
 The block uses full mux-D scan, and ``scan_en`` also opens every clock gate.
 Chains 0 to 7 hold 1,353 to 1,355 flops each, through three tile chains of
-367 or 368, and chain 8 holds 571 (run top-be-2).
+367 or 368, and chain 8 holds 571 (run top-be-8).
 
 Physical
 --------
@@ -152,7 +152,7 @@ The Makefile builds every view from the repository and the installed tools.
 ``make handoff BLOCK=thp_top`` writes them into ``build/thp_top/handoff/``
 (Liberty also at the typical corner, SPEF per corner).
 
-Measured figures of run top-be-2 with the tiles of run tile-be-8:
+Measured figures of run top-be-8 with the tiles of run tile-be-9:
 
 .. list-table::
    :header-rows: 1
@@ -162,9 +162,9 @@ Measured figures of run top-be-2 with the tiles of run tile-be-8:
    * - Latency, tone accepted to output
      - 18 ``clk`` cycles
    * - Standard-cell power, sustained workload (typical corner)
-     - 178.86 mW, of which the six tiles take 128.82 mW
+     - 179.98 mW, of which the six tiles take 128.76 mW
    * - Standard-cell power, idle (no tones, APB quiet)
-     - 2.32 mW (1.30% of the workload)
+     - 2.36 mW (1.31% of the workload)
    * - SRAM power
      - not modelled by the kit's views
 

@@ -168,8 +168,10 @@ Measured figures of run top-be-8 with the tiles of run tile-be-9:
    * - SRAM power
      - not modelled by the kit's views
 
-The setup slack of the routed top is −0.236 ns at the slow corner on six
-endpoints, so these views describe a block that is not signed off.
+The routed top meets setup (+0.540 ns) and hold (+0.020 ns) at every corner
+and mode in sign-off run top-so-3, which ended SIGNOFF OPEN: its equivalence
+and RTL comparisons of five tile scan inputs stay open on a limit of the
+command, so these views describe a block that is not signed off.
 
 Software
 --------

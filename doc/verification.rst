@@ -116,7 +116,7 @@ the benches as they now stand.
      - 29 of 30
      - 17 of 20
      - 25, 94, 102, 110
-   * - ``thp_top``, now
+   * - ``thp_top``, now (runs top-so-3 and earlier)
      - 29 of 30 (96.7%), 1 proved equivalent
      - 19 of 20 (95%), 1 set aside by rule
      - 25, 102
@@ -124,10 +124,14 @@ the benches as they now stand.
      - 29 of 30
      - 19 of 20
      - 16, 91
-   * - ``thp_tile``, now
+   * - ``thp_tile``, earlier
      - 29 of 30 (96.7%), 2 proved equivalent
      - 20 of 20 (100%), 1 proved equivalent
      - 4
+   * - ``thp_tile``, now (run tile-so-6)
+     - 30 of 30 (100%), 3 proved equivalent, 4 among them
+     - 20 of 20 (100%), 1 proved equivalent
+     - none
 
 At a release only the design's own bench counts. For ``thp_tile`` that is the
 top bench, which alone catches 93.3% of all mutants and 95% of those in
@@ -173,7 +177,9 @@ Three survivors remain, because no legal stimulus shows them:
   and the valid pipeline shifts in zeros while the tile is idle. The extra
   edges reload only the multiplier product registers, and every tone reads a
   product two edges after issuing it. The earlier run set the same mutant
-  aside by rule, as one that shows only when a gate's test pin rises.
+  aside by rule, as one that shows only when a gate's test pin rises; in run
+  tile-so-6 the sign-off proved it equivalent, so the tile has no survivor
+  there. The two top survivors remain.
 
 Coverage
 --------

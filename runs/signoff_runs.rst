@@ -43,6 +43,11 @@ level, most of it in the Verilator builds of the gate-level benches.
      - 6e83f45
      - stopped after 2 h 5 min, in drc
      - electrical, slack (a pending row that no longer failed)
+   * - top-so-3
+     - ``thp_top``, top-be-8
+     - 4539aef
+     - SIGNOFF OPEN, 28 passed
+     - equiv and rtl, open on the pending rows whose reasons start 'tool:'
 
 tile-so-3
 ---------
@@ -156,11 +161,39 @@ A probe with the strict antenna deck of the tool's notes on top-be-4's GDS
 in KLayout outside the flow for 16 minutes) gave 0 markers. It was not seen
 to fail on a bad input, so it stands as a reading, not as a check.
 
+top-so-3
+--------
+
+The full run of the top on top-be-8, at ``-j 12``, took 40 minutes and ended
+SIGNOFF OPEN. It passed lock, design, size, structure, crossings (7 of 7),
+antenna, routing, drc (main rules, 0 markers), placement, lvs (11 of 11),
+coverage (100% of lines, 99.3% of branches), bench (14 of 14), parasitics,
+electrical (19 of 19), slack (39 of 39: setup +0.540 ns, hold +0.020 ns),
+corners, grid, macros (11 of 11), gatesim (20 of 20), clocks, constrained,
+exceptions, sdc, mutants (96.7% of the draw, 95.0% in control; survivors 25
+and 102 are those that ``doc/verification.rst`` explains), power (198.29 mW
+with each tile at the 21.43 mW of its own run), ir (0.1152%, 1.382 mV),
+levels and goals. Its figures are the top's rows in ``runs/signoff.csv``.
+The verdict lines are in ``runs/excerpts/top-so-3.txt``.
+
+equiv and rtl each failed only their macros item, on the five tile
+``scan_in`` pins that the top's stitcher rewires, which stand in
+``signoff/pending`` with reasons starting 'tool:'. With signoff 1.6d
+``[[inserted]]`` still takes only ports. The scan shift simulation, run on the
+same final netlists, passes all nine top chains (11,406 flops) and the four
+tile chains.
+
+The kit's extra DRC rules were left out (``[decks] extra_rules = false``), as
+the command does at a release for a design of over 10,000 cells; see
+top-so-2 for what they gave on top-be-4.
+
+The IR-drop sum across the levels (``scripts/power/ir_sum.py`` on tile-so-6
+and top-so-3) is 0.2297% on VDD (tile 0.1145%, top 0.1152%) and 0.2045% on
+VSS, against 3%.
+
 Not run
 -------
 
-- No run reached a verdict on the final layouts of both levels, so
-  ``runs/signoff.csv`` has no row yet and nothing is signed off.
-- The top's IR drop, and with it the IR-drop sum across the levels
-  (``scripts/power/ir_sum.py``), wait for a top run that reaches its ir
-  check.
+- The kit's extra DRC rules on the final top layout (top-be-8).
+- The strict antenna deck on the final top layout; it ran on top-be-4's GDS
+  only (0 markers, not seen to fail on a bad input).

@@ -85,11 +85,10 @@ scripts' platform files in `$FLOW_HOME` (read at run time, never copied).
     make ci
 
 It runs the model's unit tests, checks that the generated cases are current,
-runs `signoff run --only lock,design,bench,mutants` at both levels, the
-four-state check, the tile through global placement with
-`signoff run --early` and the floorplan target check, and the top's
-synthesis with `signoff run --early` on its netlist. It ends with a line
-`N passed, N failed`.
+runs `signoff run --only lock,design,bench,mutants,coverage` at both levels,
+the four-state check, the tile through global placement with `signoff run
+--early` and the floorplan target check, and the top's synthesis with `signoff
+run --early` on its netlist. It ends with a line `N passed, N failed`.
 
 ## Building
 

@@ -378,3 +378,9 @@ without), which the timer counts as loads and sign-off does not. The final
 stage now counts fanout as sign-off does, found 0 slew, capacitance and
 fanout violations, and ran no ECO. The routed top has 21,146 cells in
 393,191 um² (52.8% with the SRAM and tile outlines) and 6.47 m of wire.
+
+The stage reads the fanout violators from ``report_check_types`` and stops
+when it cannot read one of the lines; that was tried once with a malformed
+violation line in a scratch session, which stopped with "0 of 1 fanout
+violation lines read". The antenna report parser was tried on a report with a
+violation before any pin, which stopped likewise.

@@ -195,5 +195,6 @@ Not run
 -------
 
 - The kit's extra DRC rules on the final top layout (top-be-8).
-- The strict antenna deck on the final top layout; it ran on top-be-4's GDS
-  only (0 markers, not seen to fail on a bad input).
+- The strict antenna deck as a check: it ran as a probe on the GDS of
+  top-be-4 and top-be-8 (0 markers both times) and was not seen to fail on a
+  bad input.

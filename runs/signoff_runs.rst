@@ -156,9 +156,9 @@ equiv, rtl, levels and record had not reported. The run was stopped because
 its layout was replaced (see top-be-5 to top-be-8 in the route record), so it
 wrote no record.
 
-A probe with the strict antenna deck of the tool's notes on top-be-4's GDS
-(the kit's antenna deck with diodes counted only on the gate's own net, run
-in KLayout outside the flow for 16 minutes) gave 0 markers. It was not seen
+A probe with a stricter copy of the kit's antenna deck on top-be-4's GDS
+(diodes counted only on the gate's own net, run in KLayout outside the flow
+for 16 minutes) gave 0 markers. It was not seen
 to fail on a bad input, so it stands as a reading, not as a check.
 
 top-so-3

@@ -194,9 +194,12 @@ ci: FORCE
 
 # FULL SIGN-OFF
 # Builds both levels to GDS, runs signoff on each and then the project's own
-# checks. It takes hours and runs outside CI.
+# checks. It takes hours and runs outside CI. RELEASE=1 runs signoff with the
+# release bars.
+RELEASE ?= 0
+
 signoff: FORCE
-	THREADS=$(THREADS) bash scripts/full_signoff.sh
+	THREADS=$(THREADS) RELEASE=$(RELEASE) bash scripts/full_signoff.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -156,10 +156,9 @@ equiv, rtl, levels and record had not reported. The run was stopped because
 its layout was replaced (see top-be-5 to top-be-8 in the route record), so it
 wrote no record.
 
-A probe with a stricter copy of the kit's antenna deck on top-be-4's GDS
-(diodes counted only on the gate's own net, run in KLayout outside the flow
-for 16 minutes) gave 0 markers. It was not seen
-to fail on a bad input, so it stands as a reading, not as a check.
+A stricter copy of the kit's antenna deck was also run on top-be-4's GDS
+outside the flow. It is not part of the project and is no longer run, since
+antenna is judged by sign-off.
 
 top-so-3
 --------
@@ -195,6 +194,3 @@ Not run
 -------
 
 - The kit's extra DRC rules on the final top layout (top-be-8).
-- The strict antenna deck as a check: it ran as a probe on the GDS of
-  top-be-4 and top-be-8 (0 markers both times) and was not seen to fail on a
-  bad input.

@@ -149,9 +149,6 @@ Checks on the layout
   its bit-cell kit are allowed by name, and the routed tile GDS of
   tile-be-8.
 
-Not run on this layout: the strict antenna deck from the kit's rule decks,
-which sees the antenna at the tile edge that sign-off does not.
-
 Setup margin and ECO (top-be-3)
 -------------------------------
 

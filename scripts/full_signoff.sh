@@ -7,33 +7,59 @@ out=build/signoff_all
 mkdir -p "$out"
 source scripts/steps.sh
 
-# BUILD
+release=()
+if [ "${RELEASE:-0}" = 1 ]; then
+    release=(--release)
+fi
+
+# TILE
 # The tile is finished and its views written before the top reads them. Each
 # level keeps the thread count that its stamps and results were made with.
 step tile_build make final gds views BLOCK=thp_tile THREADS=4
+
+# The tile's sign-off runs beside the top's build, which takes eight threads.
+signoff run signoff/thp_tile.toml "${release[@]}" -j 5 --out build/signoff/thp_tile \
+    >"$out/signoff_tile.log" 2>&1 &
+signoff_tile=$!
+
+# TOP
 step top_build make final gds BLOCK=thp_top THREADS=8
 step top_handoff make handoff BLOCK=thp_top THREADS=8
+collect signoff_tile "$signoff_tile"
 
-# SIGN-OFF
-step signoff_tile signoff run signoff/thp_tile.toml -j "$threads" --out build/signoff/thp_tile
-step signoff_top signoff run signoff/thp_top.toml -j "$threads" --out build/signoff/thp_top
+# OWN CHECKS
+# They read only the built files, so they run beside the top's sign-off.
+own_checks() {
+    passed=0
+    failed=0
+    failures=()
 
-# FLOORPLAN AND GRID TARGETS
-# Utilization is a target for the placed design, before the clock tree and repair.
-step tile_floorplan_targets openroad -exit -no_init -db build/thp_tile/2_place.odb scripts/check_floorplan.tcl
-step top_floorplan_targets openroad -exit -no_init -db build/thp_top/2_place.odb scripts/check_floorplan.tcl
-step top_tm2_spacing "$PYTHON_EXE" scripts/check_tm2_spacing.py build/thp_top/final/thp_top.gds \
-    --report "$out/tm2_spacing.rpt"
+    # Floorplan and grid targets. Utilization is a target for the placed
+    # design, before the clock tree and repair.
+    step tile_floorplan_targets openroad -exit -no_init -db build/thp_tile/2_place.odb scripts/check_floorplan.tcl
+    step top_floorplan_targets openroad -exit -no_init -db build/thp_top/2_place.odb scripts/check_floorplan.tcl
+    step top_tm2_spacing "$PYTHON_EXE" scripts/check_tm2_spacing.py build/thp_top/final/thp_top.gds \
+        --report "$out/tm2_spacing.rpt"
 
-# FLAT TIMING AND INSERTION
-step flat_timing make flat-timing THREADS=4
+    # Flat timing and insertion
+    step flat_timing make flat-timing THREADS=4
 
-# SCAN SHIFT
-step tile_scan_shift scripts/scan/scan_shift.sh thp_tile --threads "$threads"
-step top_scan_shift scripts/scan/scan_shift.sh thp_top --threads "$threads"
+    # Scan shift
+    step tile_scan_shift scripts/scan/scan_shift.sh thp_tile --threads 4
+    step top_scan_shift scripts/scan/scan_shift.sh thp_top --threads 4
 
-# POWER AND IR DROP
-step idle_power scripts/power/idle_power.sh --threads 4
+    # Idle power
+    step idle_power scripts/power/idle_power.sh --threads 4
+    summary
+}
+own_checks >"$out/own_checks.log" 2>&1 &
+own=$!
+
+step signoff_top signoff run signoff/thp_top.toml "${release[@]}" -j "$threads" --out build/signoff/thp_top
+collect own_checks "$own"
+grep -E '^(PASS|FAIL) ' "$out/own_checks.log"
+
+# IR DROP
 step ir_drop_sum python3 scripts/power/ir_sum.py build/signoff/thp_tile build/signoff/thp_top
 
 summary

@@ -33,19 +33,24 @@ plusargs = [
   "+test=reset +seed=5",
 ]
 
-# Tile port budgets follow the top's dispatch hop and collector (specification, Timing budgets).
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
+# PORT BUDGETS
+# The first entry that matches a port and mode binds, so the scan ports' shift
+# entry comes first. In shift they get 16.0 ns of the 40 ns period on each
+# side, because the top threads tile chains into each other across the spine.
+# Every other port, and the scan ports in func, take the dispatch hop's and
+# the collector's 6.0 ns (specification, Timing budgets).
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

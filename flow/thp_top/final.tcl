@@ -135,48 +135,31 @@ proc eco_round {step script} {
   }
   puts "final: $step changed or added $changed_cells cells, $touched nets to route again ($destroyed still had wires)"
   global_route -end_incremental -congestion_report_file $build/reports/congestion_$step.rpt
+
+  # The detailed router of a new session reads the clock nets' tapered pin
+  # vias with their non-default rule's double spacing. On top-be-8's routed
+  # database it then saw 263 false spacing faults against the rails with no
+  # edit made, ripped up the clock nets around them and rerouted 127 of them,
+  # which in top-be-5 left 23 trunk nets open. Their wires are kept, so the
+  # rule is taken off before the detailed route.
+  set ruled 0
+  foreach net [$top getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ruled
+    }
+  }
+  puts "final: $ruled nets routed under a non-default rule are kept as routed"
   route_in_detail $build $step
 }
 
-# The cells whose pins an antenna report marks as over the limit.
-proc antenna_cells {report} {
-  set handle [open $report]
-  set cells {}
-  set pin ""
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*Pin:\s+(\S+)/[^/\s]+\s} $line -> cell]} {
-      set pin $cell
-    } elseif {[string match "*(VIOLATED)*" $line]} {
-      if {$pin eq ""} {
-        close $handle
-        error "antenna report $report: a violation before any pin"
-      }
-      set name [string map [list "\\" ""] $pin]
-      if {$name ni $cells} {
-        lappend cells $name
-      }
-    }
-  }
-  close $handle
-  return $cells
-}
-
-# The next drive strength of a cell's family (sg13g2_buf_1 to sg13g2_buf_2).
-proc stronger_master {master} {
-  if {![regexp {^(.*_)([0-9]+)$} $master -> family drive]} {
-    error "no drive strength in the name $master"
-  }
-  foreach next [list [expr {$drive * 2}] [expr {$drive * 4}] [expr {$drive * 8}]] {
-    set found [[ord::get_db] findMaster $family$next]
-    if {$found ne "NULL"} {
-      return $found
-    }
-  }
-  error "no stronger cell than $master"
-}
+# Hold is repaired to the clock tree stage's margin. The route stage repairs
+# it to 0.03 ns on the global route's estimate, which left +0.029 ns extracted
+# and +0.020 ns at sign-off (run top-be-8).
+set eco_hold_margin $hold_margin
 
 set eco_changed 0
-if {$eco_setup < 0.0 || $eco_hold < 0.0 || $eco_electrical > 0} {
+if {$eco_setup < 0.0 || $eco_hold < $eco_hold_margin || $eco_electrical > 0} {
   source flow/thp_top/estimates.tcl
   remove_fillers
   set eco_changed 1
@@ -184,33 +167,8 @@ if {$eco_setup < 0.0 || $eco_hold < 0.0 || $eco_electrical > 0} {
     repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
     repair_timing -setup -setup_margin $eco_setup_margin -verbose
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $route_hold_margin -verbose
+    repair_timing -hold -hold_margin $eco_hold_margin -verbose
     set_case_analysis 0 [get_ports scan_en]
-  }
-}
-
-# ANTENNA GATES
-# A diode beside a pin does not always bring its ratio under the limit: after
-# the ECO of run top-be-5 one buffer input kept a Metal2 ratio of 206.75
-# against 200 through three rounds of diodes. The cell behind each pin still
-# over the limit takes the next drive strength of its family, whose larger
-# gate area lowers the ratio, and its nets are routed again.
-if {[set antenna_left [check_antennas -report_file $build/reports/4_4_antenna_before.rpt]] > 0} {
-  set antenna_gates [antenna_cells $build/reports/4_4_antenna_before.rpt]
-  if {![llength $antenna_gates]} {
-    error "check_antennas reports $antenna_left violations and the report names no pin"
-  }
-  if {!$eco_changed} {
-    remove_fillers
-    set eco_changed 1
-  }
-  eco_round 4_4_antenna {
-    foreach name $antenna_gates {
-      set inst [$top findInst $name]
-      set master [stronger_master [[$inst getMaster] getName]]
-      puts "final: [$inst getName] from [[$inst getMaster] getName] to [$master getName] for its antenna ratio"
-      $inst swapMaster $master
-    }
   }
 }
 

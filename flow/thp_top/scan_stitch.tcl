@@ -84,35 +84,50 @@ proc thread {members previous} {
     return $previous
 }
 
+# MACRO INPUTS
+# The stitcher never rewires an input of a tile or an SRAM: each keeps the net
+# that the RTL gives it, so that the equivalence and RTL comparisons of the
+# macros' pins hold. The nets are recorded here and compared at the end.
+proc macro_inputs {chip_block} {
+    set inputs [dict create]
+    foreach inst [$chip_block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set net [$iterm getNet]
+            dict set inputs "[$inst getName]/[[$iterm getMTerm] getName]" \
+                [expr {$net eq "NULL" ? "" : [$net getId]}]
+        }
+    }
+    return $inputs
+}
+set macro_inputs_before [macro_inputs $chip_block]
+
 # CORE CHAINS
 # The RTL runs core chain c from scan_in[c] through three tile chains to
 # scan_out[c]. Each chain takes one strip of the top's clk flops, west strips
-# for chains whose tiles lie west, and threads it in front of the first tile
-# or behind the last, whichever adds less wire.
+# for chains whose tiles lie west, and threads it behind the last tile chain,
+# between that tile's scan_out pin and scan_out[c], in whichever direction
+# adds less wire. The tiles' scan inputs stay as the RTL connects them.
 set core_chains 8
 set ends {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set scan_in_port [$chip_block findBTerm "scan_in\[$chain\]"]
     set scan_out_port [$chip_block findBTerm "scan_out\[$chain\]"]
-    set head_pins [[$scan_in_port getNet] getITerms]
     set tail_pins [[$scan_out_port getNet] getITerms]
-    if {[llength $head_pins] != 1 || [llength $tail_pins] != 1} {
-        error "scan stitching: scan_in\[$chain\] or scan_out\[$chain\] does not lead to exactly one tile pin"
+    if {[llength $tail_pins] != 1} {
+        error "scan stitching: scan_out\[$chain\] does not lead to exactly one tile pin"
     }
-    set head_pin [lindex $head_pins 0]
     set tail_pin [lindex $tail_pins 0]
-    set head_xy [box_center [$head_pin getBBox]]
     set tail_xy [box_center [$tail_pin getBBox]]
-    set far_x [expr {max([lindex $head_xy 0], [lindex $tail_xy 0])}]
-    lappend ends [list $chain $far_x $head_pin $tail_pin $head_xy $tail_xy \
-        [box_center [$scan_in_port getBBox]] [box_center [$scan_out_port getBBox]]]
+    lappend ends [list $chain [lindex $tail_xy 0] $tail_pin $tail_xy \
+        [box_center [$scan_out_port getBBox]]]
 }
 
 set by_x [lsort -integer -index 1 $flops(clk)]
 set flop_count [llength $by_x]
 set strip 0
 foreach end [lsort -integer -index 1 $ends] {
-    lassign $end chain far_x head_pin tail_pin head_xy tail_xy in_xy out_xy
+    lassign $end chain tail_x tail_pin tail_xy out_xy
     set first [expr {$strip * $flop_count / $core_chains}]
     set last [expr {($strip + 1) * $flop_count / $core_chains - 1}]
     set order [columns [lrange $by_x $first $last] $column_width]
@@ -122,34 +137,24 @@ foreach end [lsort -integer -index 1 $ends] {
     foreach members [list $order [lreverse $order]] {
         set start [lrange [lindex $members 0] 1 2]
         set finish [lrange [lindex $members end] 1 2]
-        set head_length [expr {[distance $in_xy $start] + [distance $finish $head_xy] + [distance $tail_xy $out_xy]}]
-        set tail_length [expr {[distance $in_xy $head_xy] + [distance $tail_xy $start] + [distance $finish $out_xy]}]
-        foreach {side length} [list head $head_length tail $tail_length] {
-            if {$best eq "" || $length < [lindex $best 0]} {
-                set best [list $length $side $members]
-            }
+        set length [expr {[distance $tail_xy $start] + [distance $finish $out_xy]}]
+        if {$best eq "" || $length < [lindex $best 0]} {
+            set best [list $length $members]
         }
     }
-    lassign $best length side members
+    lassign $best length members
 
-    if {$side eq "head"} {
-        set scan_in_net [[$chip_block findBTerm "scan_in\[$chain\]"] getNet]
-        set last_net [thread $members $scan_in_net]
-        $head_pin disconnect
-        $head_pin connect $last_net
-    } else {
-        set members [keep_off_end $members]
-        set scan_out_port [$chip_block findBTerm "scan_out\[$chain\]"]
-        # The tile's net still has the port's name, which write_verilog would print as the port bit itself
-        set tile_net [$tail_pin getNet]
-        $tile_net rename "tile_scan_out\[$chain\]"
-        set last_net [thread $members $tile_net]
-        $scan_out_port disconnect
-        $scan_out_port connect $last_net
-    }
+    set members [keep_off_end $members]
+    set scan_out_port [$chip_block findBTerm "scan_out\[$chain\]"]
+    # The tile's net still has the port's name, which write_verilog would print as the port bit itself
+    set tile_net [$tail_pin getNet]
+    $tile_net rename "tile_scan_out\[$chain\]"
+    set last_net [thread $members $tile_net]
+    $scan_out_port disconnect
+    $scan_out_port connect $last_net
     set tiles [list [expr {3 * $chain}] [expr {3 * $chain + 2}]]
-    puts [format "scan chain %d: %d top flops at the %s of tile chains %d to %d, %.0f um to ports and tiles" \
-        $chain [llength $members] $side {*}$tiles [expr {double($length) / $units}]]
+    puts [format "scan chain %d: %d top flops behind tile chains %d to %d, %.0f um from the last tile to the port" \
+        $chain [llength $members] {*}$tiles [expr {double($length) / $units}]]
 }
 
 # PCLK CHAIN
@@ -187,3 +192,15 @@ if {[llength [$tied_net getITerms]] == 0 && [llength [$tied_net getBTerms]] == 0
     odb::dbNet_destroy $tied_net
 }
 puts "scan chain 8: [llength $members] pclk flops"
+
+# CHECK
+set changed {}
+dict for {pin net} [macro_inputs $chip_block] {
+    if {![dict exists $macro_inputs_before $pin] || [dict get $macro_inputs_before $pin] ne $net} {
+        lappend changed $pin
+    }
+}
+if {[llength $changed] > 0 || [dict size $macro_inputs_before] != [dict size [macro_inputs $chip_block]]} {
+    error "scan stitching: [llength $changed] macro inputs rewired: [lrange $changed 0 9]"
+}
+puts "scan stitching: [dict size $macro_inputs_before] macro inputs keep their nets"

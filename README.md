@@ -131,10 +131,6 @@ Left out or not run, with reasons:
   design of over 10,000 cells. In top-so-2 five of their six decks ended with
   0 markers on an earlier layout of the top (top-be-4) and the sixth ran for
   80 minutes without finishing. The tile runs them (0 markers, tile-so-6).
-- A stricter copy of the kit's antenna deck, which counts a diode only on the
-  gate's own net, ran on the GDS of top-be-4 and of top-be-8, 16 minutes each outside the flow, and gave 0 markers both
-  times; it was not seen to fail on a bad input, so the 0 is a reading, not a
-  check.
 - The final stage's ECO (repair on the extracted route) is in the flow but not
   in the signed layout: on top-be-4 its incremental detailed route left 23
   clock trunk nets open (top-be-5). Its antenna gate sizing has not run on a

@@ -10,7 +10,7 @@ PARAMS ?=
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth partition-views floorplan global_place place cts route final gds views clock-report flat-timing handoff ci-place ci signoff clean
+.PHONY: FORCE synth partition-views floorplan global_place place cts route final gds views clock-report flat-timing handoff models ci-place ci signoff clean
 
 export FLOW_BLOCK := $(BLOCK)
 export FLOW_BUILD := $(BUILD)
@@ -72,7 +72,7 @@ $(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.sha256
 # the scripts that its own script sources.
 sourced_cts := $(wildcard flow/$(BLOCK)/clock_trunk.tcl)
 sourced_route := $(wildcard flow/$(BLOCK)/estimates.tcl)
-sourced_final := $(sourced_route)
+sourced_final := $(sourced_route) flow/lib/extract_copy.tcl
 
 define later_stage
 $(1): $(BUILD)/$(2).odb
@@ -171,16 +171,40 @@ $(BUILD)/views/$(BLOCK)_%.lib: $(BUILD)/views/inputs.sha256
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing views at every corner, netlist, extracted parasitics
-# per corner and the constraints of both modes, copied into one folder.
+# per corner and the constraints of both modes, collected in one folder. The
+# unscaled extraction is the typical corner. A level with partitions also gets
+# their timing views, since its netlist instantiates them.
 handoff_dir := $(BUILD)/handoff
+modes := func shift
+handoff_sdc := $(foreach m,$(modes),$(handoff_dir)/$(BLOCK).$(m).sdc)
+final_spef := $(addprefix $(BUILD)/parasitics/5_final,.slow.spef .spef .fast.spef)
+partition_libs := $(filter %.lib,$(partition_views))
 
-handoff: gds views
-	@mkdir -p $(handoff_dir)
-	cp $(BUILD)/final/$(BLOCK).gds $(BUILD)/final/$(BLOCK).v $(views) $(handoff_dir)/
+# The project's constraints take the port delays' reference register from the
+# sign-off SDC library, which chip integration does not have. The hand-off
+# copies name that register, found on the final layout with its parasitics.
+$(handoff_dir)/sdc.sha256: $(BUILD)/final/$(BLOCK).odb scripts/handoff/write_sdc.tcl FORCE
+	$(call stamp,$(BUILD)/final/$(BLOCK).odb $(final_spef) scripts/handoff/write_sdc.tcl flow/lib/platform.tcl \
+		$(foreach m,$(modes),constraints/$(BLOCK).$(m).sdc) $(partition_libs),)
+
+$(handoff_dir)/$(BLOCK).%.sdc: $(handoff_dir)/sdc.sha256
+	@mkdir -p $(BUILD)/logs
+	FLOW_MODE=$* $(OPENROAD) scripts/handoff/write_sdc.tcl 2>&1 | tee $(BUILD)/logs/handoff_$*.log
+
+handoff: gds views $(handoff_sdc)
+	cp $(BUILD)/final/$(BLOCK).gds $(BUILD)/final/$(BLOCK).v $(views) $(partition_libs) $(handoff_dir)/
 	cp $(BUILD)/parasitics/5_final.slow.spef $(handoff_dir)/$(BLOCK).slow.spef
+	cp $(BUILD)/parasitics/5_final.spef $(handoff_dir)/$(BLOCK).typ.spef
 	cp $(BUILD)/parasitics/5_final.fast.spef $(handoff_dir)/$(BLOCK).fast.spef
-	cp constraints/$(BLOCK).func.sdc constraints/$(BLOCK).shift.sdc $(handoff_dir)/
 	@ls -l $(handoff_dir)
+
+# COMMITTED MODELS
+# The top's abstract and its slow and fast timing views are kept in models/
+# for chip integration. This target copies the built ones there, by hand after
+# a release build, and sign-off checks that the committed copies equal the
+# views that each later build writes.
+models: $(addprefix build/thp_top/views/thp_top,.lef _slow.lib _fast.lib)
+	cp $^ models/
 
 # CI
 # Synthesis and global placement of the tile in one go. Every stage fails on

@@ -381,3 +381,78 @@ when it cannot read one of the lines; that was tried once with a malformed
 violation line in a scratch session, which stopped with "0 of 1 fanout
 violation lines read". The antenna report parser was tried on a report with a
 violation before any pin, which stopped likewise.
+
+Scan behind the tiles and the ECO on the routed top (top-be-9)
+--------------------------------------------------------------
+
+top-be-9 rebuilt the top from its floorplan at commit fa875c3, with the final
+stage as it stands at the next commit, on the tile of tile-be-9. The stitcher
+now threads each core chain's top flops behind its last tile chain, between
+that tile's ``scan_out`` pin and ``scan_out[c]``, so that every tile and SRAM
+input keeps the net that the RTL gives it. It stops if one would change: run
+on the old head-side choice in a scratch session it stopped with "5 macro
+inputs rewired". On top-be-9 it reported "4706 macro inputs keep their nets",
+and ``signoff run --only equiv,rtl`` passed both (6 of 6 items each). The scan
+shift simulation passed 9 of 9 top chains (11,406 flops) on the netlist before
+the ECO.
+
+The route stage ended at +0.525 ns setup and +0.039 ns hold once extracted,
+with 21 slew, capacitance and fanout violations, so the final stage's ECO had
+real work: hold to the clock tree stage's 0.07 ns margin and the electrical
+misses.
+
+Cause of the open trunk nets. A detailed route of top-be-8's routed database
+in a new session, with no edit at all, found 263 spacing faults in its first
+pass, all between clock nets under a non-default rule and the rails or their
+neighbours at tapered pin vias::
+
+    violation type: Metal Spacing
+        srcs: net:VDD net:clknet_0_pclk_regs
+        bbox = (289.6000, 1407.2750) - (290.3600, 1407.4000) on Layer Metal1
+
+The router of the first session knew those vias as tapered and drew them
+legally. Read back from the database they are checked against the rule's
+double spacing, so the router rips up the clock nets around them and routes
+them again in pieces. The earlier ECO (hold only, on top-be-8) rewired 71 of
+the 125 ruled nets, and ``signoff run --only routing`` then found 21 trunk
+nets open and 42 minimum-area faults on trunk nets, as in top-be-5. With the
+rule taken off, 9 faults were left, on wide wires' jogs, and an ECO on
+top-be-9 still left 2 trunk nets open.
+
+Fix. The ECO destroys the wires of the 125 ruled nets and routes them again
+under their rule from their stored guides, beside the nets that it changed.
+Its repair also saw no wire on the nets that it adds, because the extraction
+covers only the nets that existed, and two of its buffers came out driving
+386 and 367 fF against 300. Each round is therefore written, extracted in a
+session of its own (extraction in the routing session would drop the router's
+patches) and judged again, at most three rounds. Two SRAM data inputs stayed
+over the SRAM's slew limit (0.877 and 0.726 ns against 0.595 ns at the slow
+corner), each at the end of a 400 um wire from a buffer that ``repair_design``
+left alone, so each macro input over its slew limit now gets a buffer of its
+own beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup, slow
+     - Hold, fast
+     - Slew, capacitance, fanout
+     - Added cells
+   * - Routed, extracted
+     - +0.525 ns
+     - +0.039 ns
+     - 21
+     - —
+   * - ECO round 1, extracted
+     - +0.524 ns
+     - +0.057 ns
+     - 3
+     - 103 (3 beside SRAM inputs, about 25 from repair_design, 77 hold)
+   * - ECO round 2, extracted
+     - +0.524 ns
+     - +0.081 ns
+     - 0
+     - 4
+
+Both rounds routed with 0 router and 0 antenna violations.

@@ -10,8 +10,6 @@ set top [ord::get_db_block]
 foreach corner $corners {
   read_spef -corner $corner $build/parasitics/4_route.$corner.spef
 }
-set eco_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set eco_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # Slew, capacitance and fanout limits count too: repair_timing's load
 # splitting at global route left buffers with up to 20 loads, and extraction
@@ -47,10 +45,59 @@ proc fanout_violations {} {
   }
   return $count
 }
-set eco_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-                          + [fanout_violations]}]
-puts [format "final: routed and extracted, setup %.3f ns, hold %.3f ns, %d slew, capacitance and fanout violations" \
-  $eco_setup $eco_hold $eco_electrical]
+# MACRO INPUTS OVER THEIR SLEW LIMIT
+# repair_design left two SRAM data inputs at 0.877 and 0.726 ns against the
+# SRAM's 0.595 ns, each at the end of a 400 um wire from a buffer (top-be-9),
+# so each such pin gets a buffer of its own beside it.
+proc buffer_macro_slew_pins {} {
+  global top
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -digits 3
+  set report [utl::teeStringEnd]
+  set units [$top getDbUnitsPerMicron]
+  set count 0
+  foreach line [split $report "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      error "final: unread slew report line: $line"
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] || [$iterm getIoType] ne "INPUT"} continue
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set macro [$inst getBBox]
+    set step [expr {5 * $units}]
+    if {abs($y - [$macro yMin]) < abs($y - [$macro yMax])} {
+      set y [expr {[$macro yMin] - $step}]
+    } else {
+      set y [expr {[$macro yMax] + $step}]
+    }
+    set index 0
+    while {[$top findInst macro_input_buffer_$index] ne "NULL"} {
+      incr index
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] \
+      -buffer_name macro_input_buffer_$index -net_name macro_input_net_$index \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    puts "final: buffer beside $name"
+    incr count
+  }
+  return $count
+}
+
+# Reads the extracted timing and sets eco_setup, eco_hold and eco_electrical.
+proc measure {label} {
+  global eco_setup eco_hold eco_electrical
+  set eco_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set eco_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set eco_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                            + [fanout_violations]}]
+  puts [format "final: %s, setup %.3f ns, hold %.3f ns, %d slew, capacitance and fanout violations" \
+    $label $eco_setup $eco_hold $eco_electrical]
+}
+measure "routed and extracted"
 
 proc net_pins {net} {
   set pins {}
@@ -138,18 +185,19 @@ proc eco_round {step script} {
 
   # The detailed router of a new session reads the clock nets' tapered pin
   # vias with their non-default rule's double spacing. On top-be-8's routed
-  # database it then saw 263 false spacing faults against the rails with no
-  # edit made, ripped up the clock nets around them and rerouted 127 of them,
-  # which in top-be-5 left 23 trunk nets open. Their wires are kept, so the
-  # rule is taken off before the detailed route.
+  # database it saw 263 false spacing faults against the rails with no edit
+  # made, ripped up the clock nets around them and left 21 trunk nets open.
+  # With the rule taken off, the wide wires' jogs still read as spacing
+  # faults and 2 trunk nets were left open (top-be-9). Those nets therefore
+  # lose their wires and are routed again under their rule from their guides.
   set ruled 0
   foreach net [$top getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
       incr ruled
     }
   }
-  puts "final: $ruled nets routed under a non-default rule are kept as routed"
+  puts "final: $ruled nets under a non-default rule to route again"
   route_in_detail $build $step
 }
 
@@ -158,18 +206,38 @@ proc eco_round {step script} {
 # and +0.020 ns at sign-off (run top-be-8).
 set eco_hold_margin $hold_margin
 
+# ROUNDS
+# Repair sees no wire on the nets that it adds, since the extraction covers
+# only the nets that existed. Two of its buffers came out driving 386 fF
+# against 300 in one round (top-be-9), so each round is written, extracted in
+# a session of its own (extraction in this one would drop the router's
+# patches) and judged again, up to three rounds.
 set eco_changed 0
-if {$eco_setup < 0.0 || $eco_hold < $eco_hold_margin || $eco_electrical > 0} {
-  source flow/thp_top/estimates.tcl
-  remove_fillers
-  set eco_changed 1
-  eco_round 4_3_eco {
+set round 0
+while {($eco_setup < 0.0 || $eco_hold < $eco_hold_margin || $eco_electrical > 0) && $round < 3} {
+  incr round
+  if {!$eco_changed} {
+    source flow/thp_top/estimates.tcl
+    remove_fillers
+    set eco_changed 1
+  }
+  eco_round 4_3_eco_$round {
+    buffer_macro_slew_pins
     repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
     repair_timing -setup -setup_margin $eco_setup_margin -verbose
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $eco_hold_margin -verbose
     set_case_analysis 0 [get_ports scan_en]
   }
+  set round_db $build/4_3_eco_$round.odb
+  write_db $round_db
+  exec env FLOW_EXTRACT_DB=$round_db FLOW_EXTRACT_PREFIX=$build/parasitics/4_3_eco_$round \
+    openroad -exit -no_init -threads [ord::thread_count] flow/lib/extract_copy.tcl \
+    >$build/logs/extract_4_3_eco_$round.log 2>@1
+  foreach corner $corners {
+    read_spef -corner $corner $build/parasitics/4_3_eco_$round.$corner.spef
+  }
+  measure "ECO round $round extracted"
 }
 
 if {$eco_changed} {

@@ -2,10 +2,123 @@ Dauphin-THP integration notes
 =============================
 
 Dauphin-THP is delivered as one hard block, ``thp_top``, which holds six
-``thp_tile`` partitions and eight SRAM macros. It takes one tone per ``clk``
-cycle on its west edge and returns the precoded points on its east edge 18
-cycles later. Software configures it and loads the coefficients over APB. The
-port and register behaviour is defined in the Dauphin-THP interface.
+``thp_tile`` partitions and eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs.
+It takes one tone per ``clk`` cycle on its west edge and returns the precoded
+points on its east edge 18 cycles later (bench ``test=workload``, commit
+213b06b). Software configures it and loads the coefficients over APB on
+``pclk``. The port and register behaviour is defined in the Dauphin-THP
+interface.
+
+The figures below are those of layout top-be-8, with the tiles of layout
+tile-be-9, and of their sign-off runs top-so-3 and tile-so-6. The release run
+will replace them. The tile is signed off (tile-so-6, SIGNOFF PASS). The top
+is not: top-so-3 ended SIGNOFF OPEN, with 28 checks passed and the
+equivalence and RTL comparisons of five tile scan inputs open (see Open
+weaknesses). It meets setup (+0.540 ns) and hold (+0.020 ns) at every corner
+and mode.
+
+Hand-off set
+------------
+
+``make handoff BLOCK=thp_top`` builds every view from the repository and the
+installed tools and collects them in ``build/thp_top/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``thp_top.gds``
+     - Full layout, with the tiles and the kit's SRAM layouts
+   * - ``thp_top.lef``
+     - Abstract with signal and supply pins, every layer from Metal1 to
+       TopMetal2 obstructed over the block
+   * - ``thp_top_slow.lib``, ``thp_top_typ.lib``, ``thp_top_fast.lib``
+     - Timing models in functional mode at 1.08 V and 125 C, 1.20 V and 25 C,
+       and 1.32 V and −40 C
+   * - ``thp_top.v``
+     - Final netlist with scan, instantiating ``thp_tile`` and the SRAMs
+   * - ``thp_tile_slow.lib``, ``thp_tile_typ.lib``, ``thp_tile_fast.lib``
+     - Timing models of the tile, which the netlist instantiates
+   * - ``thp_top.slow.spef``, ``thp_top.typ.spef``, ``thp_top.fast.spef``
+     - Parasitics of the top's own nets, extracted from the final layout
+   * - ``thp_top.func.sdc``, ``thp_top.shift.sdc``
+     - Constraints of the functional and the scan shift mode
+
+The abstract and the slow and fast timing models are also kept in
+``models/`` in the repository, and sign-off checks that they equal the ones
+just built.
+
+Reading the set
+~~~~~~~~~~~~~~~
+
+The chip's own flow places the block from the LEF and times it from the
+Liberty models. The models come from the routed block with its extracted
+parasitics and the functional constraints, so scan shift is not in them. To
+time the block itself in either mode, read the netlist with the tile models
+and the standard-cell and SRAM models of one corner, the SPEF of that corner
+and the SDC of the mode.
+
+The parasitics come from the kit's OpenRCX rules, with the wire capacitance
+scaled by 1.12 at the slow corner and 0.88 at the fast corner. The typical
+file is the unscaled extraction. The tiles are timed by their models, so
+their internal nets are not in these files.
+
+The SDC files are written from the project's constraints by
+``scripts/handoff/write_sdc.tcl`` on the final database. They need nothing
+outside the hand-off folder and the PDK. Port delays count from the clock at
+one named register per clock (``-reference_pin``), the one nearest the mean
+clock arrival of its domain at the slow and fast corners. That register
+changes with every layout, so the SDC must be used with the netlist and SPEF
+of the same build. The clocks are propagated.
+
+On top-be-8 the written SDC read in OpenSTA without a warning, and its worst
+setup and hold slacks lie within 1.3 ps of those of the project's own
+constraints at both corners and in both modes.
+
+The flow and sign-off time the standard cells with the Liberty files of the
+OpenROAD flow scripts' IHP platform (revision 0.1.3) and the SRAMs with the
+kit's own files. The kit's standard-cell files are revision 0.1.4, and with
+them the hold slack of top-be-8 at the fast corner is −0.003 ns (setup
++0.371 ns at the slow corner). Use the platform's files until the block has
+been closed on the kit's revision.
+
+Pins by edge
+------------
+
+The die is 3,951.36 x 2,816.10 um, fixed at RTL freeze. Pin positions are
+those of the LEF of top-be-8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Position
+   * - West
+     - 245: tone input (``in_valid``, ``in_tone``, ``in_point``,
+       ``in_ready``), APB (``apb_*``), ``pclk``, ``rst_n``, ``presetn``,
+       ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - Metal3
+     - y = 1,098.72 to 1,536.36 um
+   * - North
+     - 1: ``clk``
+     - Metal4
+     - x = 1,676.64 um
+   * - East
+     - 140: ``out_valid``, ``out_tone``, ``out_point``
+     - Metal3
+     - y = 1,327.20 to 1,443.96 um
+   * - Supply
+     - ``VDD``, ``VSS``
+     - TopMetal2
+     - Straps over the whole block
+
+Signals are routed on Metal1 to Metal4 inside the block, and the supply grid
+uses Metal5, TopMetal1 and TopMetal2. TopMetal2 wires wider than 5 um must
+keep 5 um from the block's straps where they run beside them for over 50 um
+(the kit's TM2.bR).
 
 Clocks
 ------
@@ -16,45 +129,39 @@ Clocks
    * - Clock
      - Functional
      - Scan shift
-     - Edge
-     - Notes
+     - Mean arrival at the registers, slow and fast
+     - Insertion, slow
+     - Skew, slow
    * - ``clk``
      - 100 MHz
      - 25 MHz
-     - North, near the middle
-     - Insertion delay inside the block is at most 4.6 ns at the slow corner
+     - 2.936 ns, 1.304 ns
+     - 2.908 to 3.229 ns at the top's flops, 2.749 to 2.970 ns at the tiles'
+     - 0.480 ns over 10,835 flops
    * - ``pclk``
      - 50 MHz
      - 25 MHz
-     - West
-     - Asynchronous to ``clk``
+     - 1.587 ns, 0.684 ns
+     - 1.638 to 1.695 ns
+     - 0.058 ns over 571 flops
 
-Both clocks must run whenever either reset is asserted.
+The mean arrivals are those of sign-off run top-so-3. Insertion and skew are
+measured flat across both levels by ``make flat-timing`` on top-be-8 and
+tile-be-9, against the specification's cap of 4.6 ns. The SRAM clock pins see
+``clk`` at 1.300 to 1.675 ns in the same run. Sign-off run top-so-3 measured a
+clock skew of 0.305 ns and a port skew of 0.166 ns, as the command defines
+them, and a clock pin slew of at most 69 ps at the typical corner.
 
-Resets
-------
-
-Both resets are active low and may be asserted asynchronously. Each is
-synchronized inside the block, so no synchronizer is needed outside.
-
-- ``rst_n`` and ``presetn`` must each stay low for at least 200 ns, alone or
-  together.
-- At power-up, assert both together with both clocks running. The block needs
-  no order between them.
-- Either reset may be applied alone later. A core reset drops the tones in
-  flight, and an APB reset clears ``CTRL.ENABLE``.
-- The tone in the cycle in which ``rst_n`` falls may or may not be taken, so
-  the tone source should be reset with the core.
-- In scan shift both resets are held high.
-
-The SRAM contents survive both resets and are unknown after power-up.
+The two clocks are asynchronous. Both must run whenever either reset is
+asserted.
 
 Port budgets
 ------------
 
-The budgets are the specification's limits. Delays are relative to the clock
-as it arrives at the block's port registers, and the minimum delay is 0 ns for
-every port.
+The budgets are the specification's limits. They count from the clock at the
+reference register of the port's clock, and the minimum delay is 0 ns for
+every port. Every input is driven by an ``sg13g2_buf_4`` and every output
+drives 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -67,15 +174,12 @@ every port.
      - ``clk``
      - 4.2 ns
      -
-   * - ``in_ready``
+   * - ``in_ready``, ``out_valid``, ``out_tone``, ``out_point``
      - ``clk``
      -
      - 3.8 ns
-   * - ``out_valid``, ``out_tone``, ``out_point``
-     - ``clk``
-     -
-     - 3.8 ns
-   * - ``apb_*`` inputs
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
      - ``pclk``
      - 10 ns
      -
@@ -83,9 +187,37 @@ every port.
      - ``pclk``
      -
      - 10 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 4.2 ns
+     - 3.8 ns
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``pclk``
+     - 4.2 ns
+     - 3.8 ns
 
-Every input is assumed to be driven by an ``sg13g2_buf_4``, and every output
-to drive 10 fF.
+``rst_n`` and ``presetn`` are timed as asynchronous inputs, with a maximum
+delay from the pin of 10 ns and 20 ns (40 ns for both in scan shift) and no
+hold check. ``scan_en`` and ``test_mode`` are static in each mode.
+
+Resets
+------
+
+Both resets are active low and may be asserted asynchronously. Each is
+synchronized inside the block, so no synchronizer is needed outside.
+
+- ``rst_n`` and ``presetn`` must each stay low for at least 200 ns, alone or
+  together. The longest chain that a reset must clear takes 80 ns
+  (Dauphin-THP specification, Minimum reset lengths).
+- At power-up, assert both together with both clocks running. The block needs
+  no order between them.
+- Either reset may be applied alone later. A core reset drops the tones in
+  flight, and an APB reset clears ``CTRL.ENABLE``.
+- The tone in the cycle in which ``rst_n`` falls may or may not be taken, so
+  the tone source should be reset with the core.
+- In scan shift both resets are held high.
+
+The SRAM contents survive both resets and are unknown after power-up.
 
 Test pins
 ---------
@@ -111,67 +243,75 @@ Test pins
 
 The block uses full mux-D scan, and ``scan_en`` also opens every clock gate.
 Chains 0 to 7 hold 1,353 to 1,355 flops each, through three tile chains of
-367 or 368, and chain 8 holds 571 (run top-be-8).
+367 or 368, and chain 8 holds 571 (run top-be-8). The shift simulation passes
+all nine chains on the final netlists (``scripts/scan/scan_shift.sh`` on
+top-be-8 and tile-be-9).
 
-Physical
---------
+Power
+-----
 
-- The die is 3,951.36 x 2,816.10 um, fixed at RTL freeze.
-- Tone input, APB, resets, ``pclk`` and test pins are on the west edge, the
-  precoded output on the east edge, and ``clk`` on the north edge.
-- Signals are routed on Metal1 to Metal4 inside the block. The supply grid uses
-  Metal5, TopMetal1 and TopMetal2, and the supply pins are on TopMetal2.
-- TopMetal2 wires wider than 5 um must keep 5 um from the block's straps where
-  they run beside them for over 50 um (the kit's TM2.bR).
-- The block's static IR drop of up to 3% is measured from its TopMetal2 pins.
-  The chip grid's own drop comes on top.
-
-Hand-off views
---------------
-
-The Makefile builds every view from the repository and the installed tools.
+**These power figures are provisional.** The full-load and idle figures of the
+standard cells and of the SRAMs are being measured again. Until then the
+table holds the figures of the runs named.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - Full layout of ``thp_top`` with the tiles and SRAMs
-   * - LEF
-     - Abstract with pins and supply pins
-   * - Liberty
-     - Timing models at the slow corner (1.08 V, 125 C) and the fast corner
-   * - Netlist
-     - Final Verilog netlist with scan
-   * - SPEF
-     - Parasitics extracted from the final layout
-   * - SDC
-     - Constraints for the functional and the scan shift mode
-
-``make handoff BLOCK=thp_top`` writes them into ``build/thp_top/handoff/``
-(Liberty also at the typical corner, SPEF per corner).
-
-Measured figures of run top-be-8 with the tiles of run tile-be-9:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
+   * - Figure (typical corner)
      - Value
-   * - Latency, tone accepted to output
-     - 18 ``clk`` cycles
-   * - Standard-cell power, sustained workload (typical corner)
-     - 179.98 mW, of which the six tiles take 128.76 mW
-   * - Standard-cell power, idle (no tones, APB quiet)
-     - 2.36 mW (1.31% of the workload)
-   * - SRAM power
-     - not modelled by the kit's views
+     - Run
+   * - Standard cells, full load (sustained workload)
+     - 179.98 mW (top 51.22 mW, six tiles 128.76 mW)
+     - ``scripts/power/idle_power.sh`` on top-be-8 and tile-be-9, 4539aef
+   * - Standard cells, idle (no tones, APB quiet)
+     - 2.36 mW (top 2.30 mW, six tiles 0.06 mW), 1.31% of full load
+     - ``scripts/power/idle_power.sh`` on top-be-8 and tile-be-9, 4539aef
+   * - Whole block at sign-off, full load
+     - 198.29 mW, of which 146.63 mW in the tiles and SRAMs
+     - top-so-3
+   * - One tile at sign-off, full load
+     - 21.43 mW
+     - tile-so-6
+   * - SRAM macros, full load
+     - about 18.0 mW (estimate: 146.63 mW less six tiles at 21.43 mW)
+     - top-so-3 and tile-so-6
+   * - SRAM macros, idle
+     - not measured
+     -
 
-The routed top meets setup (+0.540 ns) and hold (+0.020 ns) at every corner
-and mode in sign-off run top-so-3, which ended SIGNOFF OPEN: its equivalence
-and RTL comparisons of five tile scan inputs stay open on a limit of the
-command, so these views describe a block that is not signed off.
+The SRAM figure rests on the pin power tables of the kit's Liberty model at
+the typical corner alone, so it is an estimate. The idle target is at most 15%
+of the full-load standard-cell power.
+
+IR drop
+-------
+
+Static IR drop is measured from the block's TopMetal2 supply pins. The drops
+of the two levels add, so the specification's 3% per rail is shared out as
+2.0% for the tile and 1.0% for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD drop
+     - Run
+   * - ``thp_tile``
+     - 2.0%
+     - 0.1145% (1.374 mV)
+     - tile-so-6
+   * - ``thp_top``
+     - 1.0%
+     - 0.1152% (1.382 mV)
+     - top-so-3
+   * - Block, both levels
+     - 3%
+     - 0.230% (VSS 0.204%)
+     - ``scripts/power/ir_sum.py`` on tile-so-6 and top-so-3
+
+The block thus takes 0.230% of the supply at its pins. The drop of the chip
+grid up to those pins comes on top and belongs to the chip's own budget.
 
 Software
 --------
@@ -199,3 +339,26 @@ leaves ``COEF_RDATA`` unchanged.
 
 After an APB reset, ``CTRL.ENABLE`` is clear and must be set again. ``COEF_TONE``
 and ``COEF_WDATA`` keep their contents, and the SRAM words are unchanged.
+
+Open weaknesses
+---------------
+
+- The top is not signed off. Its equivalence and RTL comparisons fail on the
+  five tile ``scan_in`` pins that the top's scan stitcher rewires, which the
+  sign-off command cannot be told about (top-so-3). The scan shift
+  simulation stands in for them.
+- Hold at the fast corner has +0.020 ns of margin (top-so-3), on the path
+  from ``scan_in[8]``. It rests on the 0 ns minimum input delay of the
+  budgets.
+- The kit's extra DRC rules have not run on the final top layout. On the
+  earlier layout top-be-4 five of their six decks gave 0 markers and the
+  sixth did not finish in 80 minutes (top-so-2).
+- A stricter antenna deck, which counts a diode only on the gate's own net,
+  gave 0 markers on top-be-4 and top-be-8, but it was never seen to fail on a
+  bad input, so that result is a reading and not a check.
+- The final stage's repair on the extracted route is not in this layout. On
+  top-be-4 its incremental detailed route left 23 clock trunk nets open
+  (top-be-5), and its antenna gate sizing has not run on a layout.
+- The block is timed on revision 0.1.3 of the standard-cell Liberty, and on
+  the kit's revision 0.1.4 it misses hold by 0.003 ns (see Reading the set).
+- SRAM power is an estimate, and idle SRAM power is not measured.

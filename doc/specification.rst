@@ -750,27 +750,115 @@ idle only the trunk, the gates and about 60 flops are clocked (the slot counter,
 the synchronizers and the ungated valid, load and handshake flops). We expect
 idle power well under the target. Both figures are to be measured.
 
-The SRAMs are outside the standard-cell figure. The SRAM Liberty of the kit
-carries no internal power, so any SRAM power we quote is an estimate.
+The SRAMs are outside the standard-cell figure. Their power comes only from the
+pin power tables of the kit's SRAM Liberty, at the typical corner, so any SRAM
+power we quote is an estimate.
 
 Cell budget
 -----------
+
+The plan gave 16,000 cells per tile and 10,000 for the top's own logic. With
+``MULTIPLIERS`` at 2 both levels were measured at synthesis and after routing.
+The counts include tie cells and antenna diodes, and leave out fill and decap
+cells.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Planned cells
+     - Planned
+     - Synthesis
+     - Routed
      - Limit
    * - ``thp_tile``
      - 16,000
+     - 20,996 (commit 8401d4d)
+     - 22,086 (run tile-be-9)
      - 32,000
    * - ``thp_top`` (own logic)
      - 10,000
+     - 7,237 (commit 76edf2a)
+     - 21,146, of which 3,438 edge diodes (run top-be-8)
      - 20,000
 
-The figures include the tie cells for flops without reset and for the SRAMs'
-unused BIST and mask pins.
+The synthesis log of the top reports 7,251 cells, which include the eight SRAMs
+and the six tiles. The table gives the standard cells alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Tile, synthesis
+     - Tile, routed
+     - Top, synthesis
+     - Top, routed
+   * - Flops (scan flops once routed)
+     - 1,470
+     - 1,470
+     - 2,586
+     - 2,586
+   * - Clock gates
+     - 1
+     - 1
+     - 10
+     - 10
+   * - XOR and XNOR
+     - 2,824
+     - 2,824
+     - 1
+     - 1
+   * - Other logic, with multiplexers
+     - 13,346
+     - 13,346
+     - 3,676
+     - 3,676
+   * - Inverters
+     - 2,245
+     - 2,245
+     - 564
+     - 564
+   * - Buffers and delay cells
+     - 1,109
+     - 2,188
+     - 398
+     - 6,557
+   * - Tie cells
+     - 1
+     - 0
+     - 2
+     - 4,044
+   * - Antenna diodes
+     - 0
+     - 12
+     - 0
+     - 3,708
+   * - Total
+     - 20,996
+     - 22,086
+     - 7,237
+     - 21,146
+
+The tile is over its plan because its arithmetic (the two complex
+multipliers, the line updates and the gain scaling) takes 18,415 logic cells
+and inverters, more than the plan's 16,000 for the whole tile. Its flops hold
+27% of its synthesized area. Layout adds 1,079 buffers for the clock tree,
+repair and the port drivers.
+
+The top's own logic is under its plan at synthesis, and its flops hold 76% of
+its synthesized area. Layout then adds 13,909 cells, nearly twice what
+synthesis gave it:
+
+- 6,159 buffers and delay cells, mostly repeaters and fanout buffers that
+  repair puts on the long nets across the die (5,207), the rest port
+  buffers, the clock trunk and its padding, and hold cells;
+- 4,042 tie cells, since the flow gives tied pins their own tie cells (2,376
+  reset pins of flops without reset and 1,360 unused SRAM pins);
+- 3,708 antenna diodes, 3,438 beside the tile inputs and the gates that the
+  tile outputs drive, and 270 from antenna repair.
+
+The whole block holds 6 x 22,086 + 21,146 = 153,662 placed cells (run
+top-be-8 with the tiles of tile-be-9), against the plan's estimate of about
+106,000. At synthesis it was 6 x 20,996 + 7,237 = 133,213.
 
 ``MULTIPLIERS`` is set once, at the first synthesis of the full design: both
 values are synthesized, and the one whose tile comes nearest 16,000 cells is
@@ -792,10 +880,32 @@ kept. Two multipliers are planned, and the choice is final after that.
 Status of figures
 -----------------
 
-The cell counts of the ``MULTIPLIERS`` table were measured at the first
-synthesis (see the run records). The other sizes, delays, flop counts and power
-ratios above are plan estimates from the Liberty and LEF data of the kit and
-from the RTL as written, and each will be replaced by its measured figure. The
-measured tile and top outlines, utilizations and placed timing are in the run
-records and the README. The SRAM timing is from the slow view of the
-macro, and SRAM power has no model.
+The cell counts of the cell budget and the ``MULTIPLIERS`` table, the tile and
+top outlines and utilizations, and the placed and routed timing are measured.
+Each names its run here or in the run records and the README.
+
+These figures above are still plan estimates, made from the kit's Liberty and
+LEF data and the RTL as written. Where a measured figure exists it is given
+here with its run:
+
+- the tile's 255,000 um² of cells for 16,000 cells, and the top's 0.20 mm² for
+  10,000 cells (the outlines were fixed from measured areas instead);
+- the spine's count of about 1,100 crossing wires and its 0.92 mm minimum
+  height (the routed top has 0 overflow, run top-be-8);
+- the west edge's pin count of about 210 (245 in the LEF of run top-be-8);
+- the clock trunk's 0.8 ns per mm and 1.6 ns (1.801 ns on average to the tile
+  clock pins, clock tree stage of run top-be-4, on placement parasitics);
+- the path estimates of the tile port budgets (the dispatch hop has +4.858 ns
+  of setup slack at the slow corner, ``make flat-timing`` on top-be-8 and
+  tile-be-9);
+- the flop counts and chain lengths of Scan and test (1,470 flops per tile,
+  2,586 in the top of which 571 on ``pclk``, chains 0 to 7 of 1,353 to 1,355
+  flops, run top-be-8);
+- the counts of ungated and idle-clocked flops under Clock gates and enables
+  and under Power (idle power is 1.31% of the workload's,
+  ``scripts/power/idle_power.sh`` on top-be-8 and tile-be-9).
+
+Figures that rest on the SRAM model are estimates. The read data times of 7.27
+to 7.58 ns and the capture margin of about 2 ns under SRAM paths come from the
+kit's Liberty model of the macro, and SRAM power comes from that model's pin
+power tables at the typical corner alone.

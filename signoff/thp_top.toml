@@ -32,6 +32,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
+# HAND-OFF MODELS
+# The top's abstract and timing views kept in models/ for chip integration
+[[rebuilt]]
+committed = "models/thp_top.lef"
+built = "build/thp_top/views/thp_top.lef"
+
+[[rebuilt]]
+committed = "models/thp_top_slow.lib"
+built = "build/thp_top/views/thp_top_slow.lib"
+
+[[rebuilt]]
+committed = "models/thp_top_fast.lib"
+built = "build/thp_top/views/thp_top_fast.lib"
+
 # The kit's extra DRC rules are left out at the top, as the command does at a
 # release for a design of over 10,000 cells. On the 11.1 mm2 top they ran for
 # over 80 minutes on one core in run top-so-2 (five of their six decks clean

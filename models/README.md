@@ -1,0 +1,8 @@
+# Models of thp_top
+
+The abstract (`thp_top.lef`) and the timing views at the slow and fast corners
+(`thp_top_slow.lib`, `thp_top_fast.lib`) of the routed top level, for the
+chip's own flow. They are generated: `make handoff BLOCK=thp_top` builds them
+with the rest of the hand-off set, and `make models BLOCK=thp_top` copies them
+here. Sign-off checks that the committed copies equal the views of each new
+build. The integration notes (Hand-off set) describe the whole set.

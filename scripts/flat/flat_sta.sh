@@ -64,7 +64,7 @@ fi
 # SESSIONS
 # One corner per session, because with several corners loaded the clock
 # latencies of the corners mix.
-sessions="slow:func:netlist,timing,clock slow:shift:timing,clock fast:func:timing fast:shift:timing"
+sessions="slow:func:netlist,timing,clock,reset slow:shift:timing,clock fast:func:timing,reset fast:shift:timing"
 if [ -n "$only" ]; then
     chosen=
     for session in $sessions; do
@@ -113,7 +113,7 @@ report=$out/flat_sta.rpt
         rc=$(cat "$out/${mode}_$corner.rc" 2>/dev/null || echo none)
         echo
         echo "== $mode mode, $corner corner ($log)"
-        sed -n '/^DEVELOPMENT RUN\|^port delays\|^WORST PATHS\|^DISPATCH HOP\|^CLOCK INSERTION\|^FLAT \|^top SPEF\|^top and tiles\|^not annotated\|^tile SPEF: \|^  \|^setup:\|^hold:\|^unconstrained\|^net with\|^flat:/p' "$log"
+        sed -n '/^DEVELOPMENT RUN\|^port delays\|^WORST PATHS\|^DISPATCH HOP\|^CLOCK INSERTION\|^RESET RECOVERY\|^FLAT \|^top SPEF\|^top and tiles\|^not annotated\|^tile SPEF: \|^  \|^setup:\|^hold:\|^recovery\|^removal:\|^[0-9]* registers behind\|^released from\|^reset problem\|^unconstrained\|^net with\|^flat:/p' "$log"
         if ! grep -q "^FLAT session $mode $corner: PASS$" "$log" || [ "$rc" != 0 ]; then
             failed=1
             if ! grep -q "^FLAT session $mode $corner: FAIL$" "$log" || [ "$rc" != 1 ]; then
@@ -121,6 +121,16 @@ report=$out/flat_sta.rpt
                 grep -q "^flat:" "$log" || tail -n 5 "$log"
             fi
         fi
+
+        # A session that was to time the resets must give each of their figures.
+        case ",$checks," in *,reset,*)
+            for check in recovery removal source; do
+                if ! grep -qE "^FLAT reset_$check $mode $corner: (PASS (worst -?[0-9]+\.[0-9]+ ns over [1-9][0-9]* reset pins|[1-9][0-9]* reset pins released from .+, 0 problems)|FAIL .+)$" "$log"; then
+                    echo "FLAT reset_$check $mode $corner: FAIL no readable line in $log"
+                    failed=1
+                fi
+            done ;;
+        esac
     done
     echo
     echo "$slew_line"

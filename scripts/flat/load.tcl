@@ -22,6 +22,15 @@ proc captured {script} {
     return [list $text $problems]
 }
 
+# Slack, startpoint, endpoint and clock of a path, for the listings
+proc path_line {path_end} {
+    set path [$path_end path]
+    set clock [$path_end target_clk]
+    return [format "  %8.3f  %s -> %s  (%s)" [sta::time_sta_ui [$path_end slack]] \
+        [get_full_name [[$path start_path] pin]] [get_full_name [$path pin]] \
+        [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]]
+}
+
 # SETTINGS
 foreach name {FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_TILE_NETLIST FLAT_TOP_SPEF FLAT_TILE_SPEF FLAT_SDC} {
     if {![info exists ::env($name)]} {

@@ -5,6 +5,9 @@ if {"timing" in $checks} {
 if {"clock" in $checks} {
     source scripts/flat/clock.tcl
 }
+if {"reset" in $checks} {
+    source scripts/flat/reset.tcl
+}
 
 # SUMMARY
 # The driver reads these lines, and takes a session without the last one as failed.

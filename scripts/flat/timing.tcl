@@ -1,11 +1,3 @@
-proc path_line {path_end} {
-    set path [$path_end path]
-    set clock [$path_end target_clk]
-    return [format "  %8.3f  %s -> %s  (%s)" [sta::time_sta_ui [$path_end slack]] \
-        [get_full_name [[$path start_path] pin]] [get_full_name [$path pin]] \
-        [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]]
-}
-
 # CONSTRAINED ENDPOINTS
 # The timer lists the first stage of a synchronizer that samples an
 # asynchronous input as unconstrained even where a set_max_delay bounds it, so

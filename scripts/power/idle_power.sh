@@ -4,15 +4,18 @@ cd "$(dirname "$0")/../.."
 
 fail() {
     echo "IDLE POWER FAIL $*" >&2
+    if [ -n "${report:-}" ] && [ -f "$report" ]; then
+        echo "IDLE POWER FAIL $*" >>"$report"
+    fi
     exit 1
 }
 
 # SETTINGS
 tile_netlist=build/thp_tile/final/thp_tile.v
 top_netlist=build/thp_top/final/thp_top.v
-# The flow's unscaled extraction is the typical corner's, which sign-off's power check also uses.
-tile_spef=build/thp_tile/parasitics/5_final.spef
-top_spef=build/thp_top/parasitics/5_final.spef
+tile_parasitics=build/thp_tile/parasitics/5_final
+top_parasitics=build/thp_top/parasitics/5_final
+corners=typ,slow,fast
 out=build/power
 threads=2
 limit_pct=15
@@ -22,26 +25,57 @@ while [ $# -gt 0 ]; do
     case "$1" in
         --tile-netlist) tile_netlist=$2; shift 2 ;;
         --top-netlist) top_netlist=$2; shift 2 ;;
-        --tile-spef) tile_spef=$2; shift 2 ;;
-        --top-spef) top_spef=$2; shift 2 ;;
+        --tile-parasitics) tile_parasitics=$2; shift 2 ;;
+        --top-parasitics) top_parasitics=$2; shift 2 ;;
+        --corners) corners=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
         --threads) threads=$2; shift 2 ;;
         *) fail "unknown option $1" ;;
     esac
 done
 
-platform_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# CORNERS
+# The flow's unscaled extraction (PREFIX.spef) is the typical corner's. The
+# ratio is judged there, as in sign-off's power check, and the other corners
+# are reported beside it. The kit's fast SRAM view is for -55 C.
+declare -A cell_view=([typ]=typ_1p20V_25C [slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C)
+declare -A sram_view=([typ]=typ_1p20V_25C [slow]=slow_1p08V_125C [fast]=fast_1p32V_m55C)
+declare -A spef_suffix=([typ]= [slow]=.slow [fast]=.fast)
+corners=${corners//,/ }
+case " $corners " in *" typ "*) ;; *) fail "--corners must hold typ, where the ratio is judged" ;; esac
+for corner in $corners; do
+    [ -n "${cell_view[$corner]:-}" ] || fail "unknown corner $corner"
+done
+
+cell_lib_dir=$FLOW_HOME/platforms/ihp-sg13g2/lib
+platform_lib=$cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
-sram_lib=$sram_dir/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
 sram_models="$sram_dir/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $sram_dir/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 sdc=constraints/thp_top.func.sdc
 
 for tool in verilator yosys sta python3; do
     command -v $tool >/dev/null || fail "$tool is not installed"
 done
-for file in "$tile_netlist" "$top_netlist" "$tile_spef" "$top_spef" "$platform_lib" "$sram_lib" $sram_models $sdc; do
+inputs="$tile_netlist $top_netlist $platform_lib $sram_models $sdc"
+for corner in $corners; do
+    inputs="$inputs $cell_lib_dir/sg13g2_stdcell_${cell_view[$corner]}.lib"
+    inputs="$inputs $sram_dir/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_${sram_view[$corner]}.lib"
+    inputs="$inputs $tile_parasitics${spef_suffix[$corner]}.spef $top_parasitics${spef_suffix[$corner]}.spef"
+done
+for file in $inputs; do
     [ -s "$file" ] || fail "$file is missing or empty"
 done
+
+# SRAM read data nets switch at the supply of the corner's cell library.
+declare -A voltage
+for corner in $corners; do
+    voltage[$corner]=$(sed -n 's/^[[:space:]]*nom_voltage[[:space:]]*:[[:space:]]*\([0-9.]*\).*/\1/p' \
+        "$cell_lib_dir/sg13g2_stdcell_${cell_view[$corner]}.lib" | head -n 1)
+    [[ "${voltage[$corner]}" =~ ^[0-9]+\.?[0-9]*$ ]] || fail "no nom_voltage in the $corner cell library"
+done
+
+srams=$(grep -c '^[[:space:]]*RM_IHPSG13_1P_1024x64_c2_bm_bist[[:space:]]' "$top_netlist" || true)
+[ "$srams" -gt 0 ] || fail "$top_netlist holds no SRAM"
 
 rm -rf "$out"
 mkdir -p "$out"
@@ -90,8 +124,8 @@ yosys -q -p "read_liberty -ignore_miss_func $platform_lib; write_verilog -noattr
     >"$out/cells.log" 2>&1 || fail "cell models were not written (see $out/cells.log)"
 
 # TRACE SCOPE
-# Only the netlists are traced, so every line of the testbench is turned off
-# but those of the dut instance. Turned off there too, the instance takes the
+# Only the netlists are traced, so every line of the testbench and the SRAM
+# edge counters is turned off but those of the dut instance. Turned off there too, the instance takes the
 # top's own cells and nets out of the trace, and only the tiles are left.
 bench=tb/thp_tb.sv
 read -r dut_from dut_to bench_lines < <(awk '/^[ \t]*thp_top[ \t]+dut[ \t]*\(/ && !start { start = NR }
@@ -102,12 +136,14 @@ read -r dut_from dut_to bench_lines < <(awk '/^[ \t]*thp_top[ \t]+dut[ \t]*\(/ &
     echo '`verilator_config'
     echo "tracing_off -file \"*$bench\" -lines 1-$(( dut_from - 1 ))"
     echo "tracing_off -file \"*$bench\" -lines $(( dut_to + 1 ))-$bench_lines"
+    echo 'tracing_off -file "*scripts/power/sram_edges.sv"'
 } >"$out/trace.vlt"
 
 verilator "${verilator_flags[@]}" --trace-saif --trace-underscore -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0" \
     --Mdir "$out/gate" -o bench "$out/trace.vlt" "$out/cells.v" scripts/power/clock_gates.sv $sram_models \
     "$tile_netlist" "$top_netlist" \
-    tb/thp_tb.sv scripts/power/window.sv >"$out/gate.log" 2>&1 || fail "gate-level bench did not build (see $out/gate.log)"
+    tb/thp_tb.sv scripts/power/window.sv scripts/power/sram_edges.sv >"$out/gate.log" 2>&1 \
+    || fail "gate-level bench did not build (see $out/gate.log)"
 
 # The SAIF counts from $dumpvars but gives the whole run as its duration, so
 # the duration is set to the window here. A net that is high when the window
@@ -126,8 +162,19 @@ for test in workload idle; do
     log=$out/gate_$test.log
     ! grep -q 'BENCH FAIL\|POWER ERROR' "$log" || fail "gate-level $test run reports an error (see $log)"
     grep -q '^POWER window_end_ns' "$log" || fail "gate-level $test run did not reach the window's end (see $log)"
+    grep -q '^POWER bench_errors 0$' "$log" || fail "gate-level $test run counts bench errors (see $log)"
+    [ "$(grep -c '^POWER sram_edges ' "$log")" = "$srams" ] || fail "gate-level $test run does not count the edges of $srams SRAMs"
     [ -s "$out/$test.saif" ] || fail "$out/$test.saif is missing or empty"
 done
+
+# LATENCY
+# The bench checks every output at its fixed latency after acceptance, and
+# the gate-level run reports the longest it saw by the end of the window.
+rtl_latency=$(figure "$out/rtl_workload.log" latency_cycles)
+gate_latency=$(awk '$1 == "POWER" && $2 == "latency_cycles" { print $3 }' "$out/gate_workload.log")
+[[ "$rtl_latency" =~ ^[0-9]+$ && "$gate_latency" =~ ^[0-9]+$ ]] \
+    || fail "no latency figure from the RTL ($rtl_latency) or gate-level ($gate_latency) workload"
+[ "$gate_latency" = "$rtl_latency" ] || fail "gate-level latency $gate_latency cycles differs from the RTL's $rtl_latency"
 [ "$(figure "$out/gate_workload.log" workload_start_ns)" = "$workload_from" ] \
     || fail "the gate-level workload did not start at $workload_from ns as the RTL did"
 [ "$(figure "$out/gate_idle.log" idle_start_ns)" = "$idle_from" ] \
@@ -149,46 +196,103 @@ EOF
 done
 
 # POWER
+# Each corner and run in a session of its own, so that no library or
+# extraction of another corner is loaded beside it.
 run_sta() {
-    POWER_LIBS="$platform_lib $sram_lib" POWER_TILE_NETLIST=$tile_netlist POWER_TOP_NETLIST=$top_netlist \
-        POWER_TILE_SPEF=$tile_spef POWER_TOP_SPEF=$top_spef POWER_SDC=$sdc POWER_SAIF="$out/$1.saif" \
-        POWER_SCOPE=thp_tb/dut sta -no_init -exit scripts/power/power.tcl >"$out/power_$1.log" 2>&1
+    local corner=$1 test=$2
+    if POWER_LIBS="$cell_lib_dir/sg13g2_stdcell_${cell_view[$corner]}.lib $sram_dir/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_${sram_view[$corner]}.lib" \
+        POWER_VOLTAGE=${voltage[$corner]} POWER_TILE_NETLIST=$tile_netlist POWER_TOP_NETLIST=$top_netlist \
+        POWER_TILE_SPEF=$tile_parasitics${spef_suffix[$corner]}.spef POWER_TOP_SPEF=$top_parasitics${spef_suffix[$corner]}.spef \
+        POWER_SDC=$sdc POWER_SAIF="$out/$test.saif" POWER_SCOPE=thp_tb/dut \
+        timeout 3600 sta -no_init -exit scripts/power/power.tcl >"$out/power_${corner}_$test.log" 2>&1; then
+        echo 0 >"$out/power_${corner}_$test.rc"
+    else
+        echo $? >"$out/power_${corner}_$test.rc"
+    fi
 }
-run_sta workload & workload_job=$!
-run_sta idle & idle_job=$!
-wait $workload_job || fail "power of the workload failed (see $out/power_workload.log)"
-wait $idle_job || fail "power of the idle run failed (see $out/power_idle.log)"
+running=0
+for corner in $corners; do
+    for test in workload idle; do
+        run_sta $corner $test &
+        running=$((running + 1))
+        if [ "$running" -ge "$threads" ]; then
+            wait -n || true
+            running=$((running - 1))
+        fi
+    done
+done
+wait
 
 power_figure() {
     local value
-    value=$(awk -v key="$2" '$1 == "POWER" && $2 == key { print $3 }' "$out/power_$1.log")
-    [ -n "$value" ] || fail "$out/power_$1.log gives no $2"
+    value=$(awk -v key="$3" '$1 == "POWER" && $2 == key { print $3 }' "$out/power_$1_$2.log")
+    [[ "$value" =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "$out/power_$1_$2.log gives no $3"
     echo "$value"
 }
-for test in workload idle; do
-    grep -q '^POWER done' "$out/power_$test.log" || fail "power of $test did not finish (see $out/power_$test.log)"
-    for level in top tile; do
-        pins=$(power_figure $test ${level}_pins)
-        unannotated=$(power_figure $test ${level}_unannotated_pins)
-        awk -v n="$unannotated" -v all="$pins" -v max="$unannotated_max_pct" 'BEGIN { exit !(all > 0 && 100 * n / all <= max) }' \
-            || fail "$test leaves $unannotated of $pins $level cell pins without simulated activity (at most $unannotated_max_pct%)"
+declare -A figures
+for corner in $corners; do
+    for test in workload idle; do
+        log=$out/power_${corner}_$test.log
+        [ "$(cat "$out/power_${corner}_$test.rc")" = 0 ] && grep -q '^POWER done' "$log" \
+            || fail "power of $test at the $corner corner did not finish (see $log)"
+        for level in top tile; do
+            pins=$(power_figure $corner $test ${level}_pins)
+            unannotated=$(power_figure $corner $test ${level}_unannotated_pins)
+            awk -v n="$unannotated" -v all="$pins" -v max="$unannotated_max_pct" 'BEGIN { exit !(all > 0 && 100 * n / all <= max) }' \
+                || fail "$test leaves $unannotated of $pins $level cell pins without simulated activity at $corner (at most $unannotated_max_pct%)"
+        done
+        for key in top_mw tile_mw cells_mw macro_mw top_leakage_mw tile_leakage_mw macro_leakage_mw sram_read_pins \
+                   sram_without_clock_mw srams top_unannotated_pins tile_unannotated_pins top_pins tile_pins; do
+            figures[$corner,$test,$key]=$(power_figure $corner $test $key)
+        done
+        [ "${figures[$corner,$test,srams]}" = "$srams" ] || fail "power of $test at $corner counts ${figures[$corner,$test,srams]} SRAMs, not $srams"
+
+        # SRAM clock energy from the edges counted in each state of the enables
+        from=${test}_from
+        to=${test}_to
+        clock_mw=$(python3 scripts/power/sram_clock.py "$sram_dir/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_${sram_view[$corner]}.lib" \
+            "$out/gate_$test.log" $(( ${!to} - ${!from} ))) || fail "$clock_mw"
+        figures[$corner,$test,sram_clock_mw]=$clock_mw
+        figures[$corner,$test,sram_mw]=$(awk -v a="$clock_mw" -v b="${figures[$corner,$test,sram_without_clock_mw]}" \
+            'BEGIN { printf "%.6f", a + b }')
+        awk -v cells="${figures[$corner,$test,cells_mw]}" -v sram="${figures[$corner,$test,sram_mw]}" \
+            'BEGIN { exit !(cells > 0 && sram > 0) }' || fail "a power figure of $test at $corner is zero"
     done
 done
 
-workload_mw=$(power_figure workload cells_mw)
-idle_mw=$(power_figure idle cells_mw)
-awk -v w="$workload_mw" -v i="$idle_mw" 'BEGIN { exit !(w > 0 && i > 0) }' || fail "a power figure is zero"
-
-printf '%-10s %10s %10s %10s %10s %14s %14s\n' run window_ns cells_mw top_mw tiles_mw top_unannotated tile_unannotated
-for test in workload idle; do
-    from=${test}_from
-    to=${test}_to
-    printf '%-10s %10s %10s %10s %10s %14s %14s\n' $test $(( ${!to} - ${!from} )) "$(power_figure $test cells_mw)" \
-        "$(power_figure $test top_mw)" "$(power_figure $test tile_mw)" \
-        "$(power_figure $test top_unannotated_pins)/$(power_figure $test top_pins)" \
-        "$(power_figure $test tile_unannotated_pins)/$(power_figure $test tile_pins)"
-done
-ratio=$(awk -v w="$workload_mw" -v i="$idle_mw" 'BEGIN { printf "%.2f", 100 * i / w }')
-echo "idle ${idle_mw} mW, workload ${workload_mw} mW, ratio ${ratio}% (limit ${limit_pct}%)"
+# REPORT
+report=$out/power.rpt
+ratio=$(awk -v w="${figures[typ,workload,cells_mw]}" -v i="${figures[typ,idle,cells_mw]}" 'BEGIN { printf "%.2f", 100 * i / w }')
+{
+    echo "top  $top_netlist, $top_parasitics.CORNER.spef"
+    echo "tile $tile_netlist, $tile_parasitics.CORNER.spef"
+    echo "workload window $workload_from to $workload_to ns, idle window $idle_from to $idle_to ns"
+    echo "latency, tone accepted to output: RTL $rtl_latency cycles, gate level $gate_latency cycles (test workload, seed 1)"
+    echo
+    echo "Power in mW. Cells are the standard cells of the top and of the six tiles, SRAM the $srams macros"
+    echo "with their read data nets, and sram_clock its share from the clock edges counted in each state of"
+    echo "the enables. The timer's own SRAM figure, which takes the enables as independent, is sram_timer."
+    printf '%-6s %-9s %9s %9s %9s %9s %11s %10s %12s %12s %10s\n' corner run top tiles cells sram sram_clock \
+        sram_timer cell_leakage sram_leakage read_pins
+    for corner in $corners; do
+        for test in workload idle; do
+            printf '%-6s %-9s %9.3f %9.3f %9.3f %9.3f %11.3f %10.3f %12.4f %12.4f %10s\n' $corner $test \
+                "${figures[$corner,$test,top_mw]}" "${figures[$corner,$test,tile_mw]}" "${figures[$corner,$test,cells_mw]}" \
+                "${figures[$corner,$test,sram_mw]}" "${figures[$corner,$test,sram_clock_mw]}" "${figures[$corner,$test,macro_mw]}" \
+                "$(awk -v a="${figures[$corner,$test,top_leakage_mw]}" -v b="${figures[$corner,$test,tile_leakage_mw]}" 'BEGIN { print a + b }')" \
+                "${figures[$corner,$test,macro_leakage_mw]}" "${figures[$corner,$test,sram_read_pins]}"
+        done
+    done
+    echo
+    for corner in $corners; do
+        echo "$corner: idle standard cells $(awk -v w="${figures[$corner,workload,cells_mw]}" -v i="${figures[$corner,idle,cells_mw]}" \
+            'BEGIN { printf "%.2f", 100 * i / w }')% of the workload's, cell pins without simulated activity" \
+            "$(( figures[$corner,workload,top_unannotated_pins] + figures[$corner,workload,tile_unannotated_pins] )) and" \
+            "$(( figures[$corner,idle,top_unannotated_pins] + figures[$corner,idle,tile_unannotated_pins] ))" \
+            "of $(( figures[$corner,workload,top_pins] + figures[$corner,workload,tile_pins] ))"
+    done
+    echo "idle ${figures[typ,idle,cells_mw]} mW, workload ${figures[typ,workload,cells_mw]} mW, ratio ${ratio}% (limit ${limit_pct}%, typical corner)"
+} >"$report"
+cat "$report"
 awk -v r="$ratio" -v limit="$limit_pct" 'BEGIN { exit !(r <= limit) }' || fail "idle power is ${ratio}% of the workload's"
-echo "IDLE POWER PASS"
+echo "IDLE POWER PASS" | tee -a "$report"

@@ -50,59 +50,95 @@ foreach pin [get_pins -quiet -of_objects [get_nets clk]] {
 if {$clock_pins == 0} { fail "no cell pin on the clk net" }
 puts "POWER clk_pins $clock_pins ($activity)"
 
+# SRAM READ DATA
+# The macro views have no sequential model, so the timer carries no activity
+# from an SRAM's clock to its outputs, and the flops they feed keep none either,
+# simulated or default. Each read data net is cut from its SRAM output, which
+# makes its loads starting points that take their simulated activity. The net's
+# switching, which belongs to the SRAM, is added to the macro figure from the
+# same activity and the capacitance noted before the cut.
+set scene [sta::cmd_scene]
+set read_nets {}
+foreach sram [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *] {
+    foreach pin [get_pins -quiet -of_objects $sram -filter "direction == output"] {
+        set net [$pin net]
+        if {$net eq "NULL"} continue
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        lappend read_nets [list [$net capacitance $scene max] $loads]
+        disconnect_pin [get_full_name $net] $pin
+    }
+}
+if {![llength $read_nets]} { fail "no SRAM output drives a net" }
+
+set read_pins 0
+set read_watts 0.0
+foreach net $read_nets {
+    lassign $net capacitance loads
+    set density {}
+    foreach pin $loads {
+        set activity [get_property $pin activity]
+        if {[lindex $activity 2] ni {saif constant}} {
+            fail "SRAM load [get_full_name $pin] has no simulated activity ($activity)"
+        }
+        set density [lindex $activity 0]
+        incr read_pins
+    }
+    if {$density eq ""} { fail "an SRAM output net has no load" }
+    set read_watts [expr {$read_watts + 0.5 * $capacitance * $::env(POWER_VOLTAGE) ** 2 * $density}]
+}
+
 # STANDARD-CELL POWER
-# SRAM macros are left out. Every tile cell is a leaf here, so it is counted.
+# Every tile cell is a leaf here, so it is counted.
 set pins [dict create top 0 tile 0]
 set unannotated [dict create top 0 tile 0]
-set sram_driven_nets [dict create]
-set sram_driven 0
-set watts [dict create top 0.0 tile 0.0 macro 0.0]
-set scene [sta::cmd_scene]
+set watts [dict create top 0.0 tile 0.0 macro $read_watts]
+set leakage [dict create top 0.0 tile 0.0 macro 0.0]
 foreach inst [sta::network_leaf_instances] {
     set cell [get_property $inst ref_name]
     if {[$inst liberty_cell] eq "NULL"} { fail "no Liberty cell for $cell ([get_full_name $inst])" }
-    set total [lindex [sta::instance_power $inst $scene] 3]
+    set power [sta::instance_power $inst $scene]
     if {[string match RM_IHPSG13_* $cell]} {
-        dict set watts macro [expr {[dict get $watts macro] + $total}]
-        continue
-    }
-    set level [expr {[get_full_name [$inst parent]] in $tile_names ? "tile" : "top"}]
-    dict set watts $level [expr {[dict get $watts $level] + $total}]
-    foreach pin [get_pins -quiet -of_objects $inst] {
-        if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
-        dict incr pins $level
-        if {[lindex [get_property $pin activity] 2] ni {saif constant}} {
-            # The SRAM views' outputs take no activity from the file, so their
-            # loads keep the default activity, which overstates idle power.
-            set net [$pin net]
-            if {![dict exists $sram_driven_nets $net]} {
-                set from_sram 0
-                foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-                    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $driver] ref_name]]} {
-                        set from_sram 1
-                    }
-                }
-                dict set sram_driven_nets $net $from_sram
+        set level macro
+    } else {
+        set level [expr {[get_full_name [$inst parent]] in $tile_names ? "tile" : "top"}]
+        foreach pin [get_pins -quiet -of_objects $inst] {
+            if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
+            dict incr pins $level
+            if {[lindex [get_property $pin activity] 2] ni {saif constant}} {
+                dict incr unannotated $level
+                if {[dict get $unannotated $level] <= 10} { puts "POWER unannotated [get_full_name $pin]" }
             }
-            if {[dict get $sram_driven_nets $net]} {
-                incr sram_driven
-                continue
-            }
-            dict incr unannotated $level
-            if {[dict get $unannotated $level] <= 10} { puts "POWER unannotated [get_full_name $pin]" }
         }
     }
+    dict set watts $level [expr {[dict get $watts $level] + [lindex $power 3]}]
+    dict set leakage $level [expr {[dict get $leakage $level] + [lindex $power 2]}]
+}
+
+# SRAM CLOCK EDGES
+# The timer weights each access energy of the SRAM clock by the product of the
+# enables' duties, as if they were independent, while the enable and read
+# enable move together. The clock edges in each state are counted in the
+# simulation instead, so the SRAM figure without its clock pins is given here.
+set srams [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
+set sram_clocks [get_pins -of_objects $srams -filter "lib_pin_name == A_CLK"]
+if {[llength $sram_clocks] != [llength $srams]} { fail "found [llength $sram_clocks] SRAM clock pins for [llength $srams] SRAMs" }
+set_power_activity -pins $sram_clocks -density 0 -duty 0
+set sram_other $read_watts
+foreach sram $srams {
+    set sram_other [expr {$sram_other + [lindex [sta::instance_power $sram $scene] 3]}]
 }
 
 foreach level {top tile} {
     puts "POWER ${level}_pins [dict get $pins $level]"
     puts "POWER ${level}_unannotated_pins [dict get $unannotated $level]"
 }
-puts "POWER sram_driven_pins $sram_driven"
-puts "POWER pins [expr {[dict get $pins top] + [dict get $pins tile]}]"
-puts "POWER unannotated_pins [expr {[dict get $unannotated top] + [dict get $unannotated tile]}]"
+puts "POWER sram_read_pins $read_pins"
 foreach level {top tile macro} {
     puts [format "POWER %s_mw %.6f" $level [expr {1e3 * [dict get $watts $level]}]]
+    puts [format "POWER %s_leakage_mw %.6f" $level [expr {1e3 * [dict get $leakage $level]}]]
 }
+puts [format "POWER sram_read_nets_mw %.6f" [expr {1e3 * $read_watts}]]
+puts [format "POWER sram_without_clock_mw %.6f" [expr {1e3 * $sram_other}]]
+puts "POWER srams [llength $srams]"
 puts [format "POWER cells_mw %.6f" [expr {1e3 * ([dict get $watts top] + [dict get $watts tile])}]]
 puts "POWER done"

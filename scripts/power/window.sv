@@ -17,6 +17,8 @@ module power_window;
     $display("POWER window_start_ns %0.3f", $realtime);
     #(to_ns - from_ns);
     $display("POWER window_end_ns %0.3f", $realtime);
+    $display("POWER bench_errors %0d", thp_tb.errors);
+    $display("POWER latency_cycles %0d", thp_tb.latency_max);
     $finish;
   end
 

@@ -58,3 +58,30 @@ load_ff = 10
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# FAULTS OF THIS DESIGN
+# DR1 g0 read from the input register after the 6-cycle reload
+[[fault]]
+patch = "tests/faults/tile_value_lifetime.patch"
+fails = "bench:run/test=workload,seed=1"
+
+# DR2 tile gate closes at T13 with res_valid set
+[[fault]]
+patch = "tests/faults/tile_gate_strands_valid.patch"
+fails = "bench:run/test=gaps,seed=2"
+
+# Scan chain of the final netlist skips one flop
+[[fault]]
+name = "scan_skip_flop"
+build = "python3 tests/faults/scan_skip_flop.py"
+command = "scripts/scan/scan_shift.sh thp_tile --threads 2"
+says = "flops on no chain"
+needs = ["build/thp_tile/final/thp_tile.v"]
+
+# Tile pin res_valid moved to the north edge
+[[fault]]
+name = "pin_north_edge"
+build = "openroad -exit -no_init tests/faults/pin_north_edge.tcl"
+command = "openroad -exit -no_init -db build/thp_tile/2_place.odb scripts/check_floorplan.tcl"
+says = "FAIL every signal pin on the south edge"
+needs = ["build/thp_tile/2_place.odb"]

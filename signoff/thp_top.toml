@@ -111,3 +111,27 @@ scheme = "qualified"
 from = ["request_write", "request_tone", "request_data"]
 to = ["command_write", "command_tone", "command_data"]
 reason = "command payload held on pclk while the request is high, copied on clk once the synchronized request reads 1"
+
+# FAULTS OF THIS DESIGN
+# DR2 dispatch gate closes with a disp_load bit set
+[[fault]]
+patch = "tests/faults/dispatch_gate_strands_load.patch"
+fails = "bench:run/test=gaps,seed=2"
+
+# DR12 copied command kept over presetn completes the next command
+[[fault]]
+patch = "tests/faults/stale_command_after_apb_reset.patch"
+fails = "bench:run/test=reset_apb,seed=7"
+
+# DR11 core-in-reset flag read without its two extra pclk flops
+[[fault]]
+patch = "tests/faults/core_flag_unstaged.patch"
+fails = "bench:run/test=reset_core,seed=5"
+
+# TM2.bR TopMetal2 piece 4 um beside a wide strap
+[[fault]]
+name = "tm2_close_strap"
+build = "python3 tests/faults/tm2_close_strap.py"
+command = "python3 scripts/check_tm2_spacing.py build/thp_top/final/thp_top.gds"
+says = "space 4.000"
+needs = ["build/thp_top/final/thp_top.gds"]

@@ -28,7 +28,8 @@ names the test or run that covers it.
        table lists every value's lifetime, none over 6 cycles.
      - Sustained run with distinct tone indices and distinct points on every
        line, checked bit-exact against the model. Slot and lifetime check of
-       the schedule tables.
+       the schedule tables. The planted fault ``tile_value_lifetime`` (g0 read
+       after the next tone reloads it) fails the tile bench's sustained run.
    * - DR2
      - The last tone of a symbol leaves its ``disp_load`` bit set in a gated
        dispatch register. No tone follows, the gate stays shut, and the tile
@@ -39,7 +40,9 @@ names the test or run that covers it.
        stage's enable (incoming valid OR own valid). The tile gate stays open
        one edge past ``res_valid``.
      - Single tone followed by idle, and a burst followed by idle, checking one
-       ``out_valid`` pulse per accepted tone and no duplicate.
+       ``out_valid`` pulse per accepted tone and no duplicate. The planted
+       faults ``tile_gate_strands_valid`` and ``dispatch_gate_strands_load``
+       fail the ``gaps`` runs of the tile and top benches.
    * - DR3
      - ``rst_n`` falls, and a two-flop synchronizer shows it on ``pclk`` 25 to
        60 ns later. A command in that window hangs the bus, or is aborted and
@@ -129,7 +132,14 @@ names the test or run that covers it.
        APB logic reads it. Their delay is counted in the minimum ``rst_n``
        length.
      - Run with an APB access in every ``pclk`` cycle around ``rst_n``, and the
-       sign-off crossings check.
+       sign-off crossings check. The planted fault ``core_flag_unstaged`` (the
+       flag read straight from its synchronizer) fails the top bench's
+       ``reset_core`` run, because STATUS.CORE_RESET and ``apb_pslverr`` then
+       follow the flag two ``pclk`` edges early. The hazard itself, an
+       asynchronous flag sampled differently by two flops, is seen by no
+       check: zero-delay simulation samples one settled value, and the
+       crossings check sees no new crossing. A change that dropped the flops
+       and kept the timing would pass.
    * - DR12
      - Only even tones keep a copied command waiting for up to a symbol.
        ``presetn`` pulses, software raises request B, and the core issues the
@@ -140,7 +150,9 @@ names the test or run that covers it.
        claim that a command waits at most two cycles is limited to streams
        whose parity alternates.
      - Directed run with even tones only and ``presetn`` pulsed while a write
-       waits, then a second write that must land.
+       waits, then a second write that must land. The planted fault
+       ``stale_command_after_apb_reset`` fails the top bench's ``reset_apb``
+       run.
    * - DR13
      - The APB side cannot tell whether a write cut by a core reset has landed,
        since the acknowledge may be cleared before ``pclk`` samples it or the

@@ -249,6 +249,16 @@ that far.
      - 0
      - 0 (router), 0 antenna
      - 393,191 um2 cells, 52.8% with outlines
+   * - Top, scan behind the tiles, ECO in extracted rounds
+     - top-be-9
+     - fa875c3, final stage 63a93d3
+     - final, GDS and hand-off views; ECO 2 rounds
+     - +0.524 ns
+     - 0
+     - +0.081 ns
+     - 0
+     - 0 (router), 0 antenna
+     - 393,211 um2 cells (21,177), 52.8% with outlines
    * - Tile sign-off
      - tile-so-6
      - 72d3cfa
@@ -268,6 +278,6 @@ Records:
 - :doc:`thp_tile_freeze` for tile-be-7 and tile-be-8, at the frozen outline
 - :doc:`thp_top_place` for the top's placement runs
 - :doc:`thp_top_cts` for the top's clock trunk and tree, top-cts-1 to top-cts-8 and top-be-1
-- :doc:`thp_top_route` for top-be-1 to top-be-8 and tile-be-9
+- :doc:`thp_top_route` for top-be-1 to top-be-9 and tile-be-9
 - :doc:`signoff_runs` for tile-so-3 to tile-so-6 and top-so-1 to top-so-3
 - :doc:`trial_synthesis` for the first synthesis of both levels

@@ -455,4 +455,14 @@ own beside it.
      - 0
      - 4
 
-Both rounds routed with 0 router and 0 antenna violations.
+Both rounds routed with 0 router and 0 antenna violations. The final top has
+21,177 cells in 393,211 um² (52.8% with the SRAM and tile outlines).
+``signoff run --only routing,antenna,electrical,slack`` on it passed all four
+(setup +0.524 ns, hold +0.081 ns, 19 of 19 electrical items, no open net).
+The same run on top-be-8 after the earlier ECO had failed routing with 21
+trunk nets open. The excerpts are ``runs/excerpts/top-eco-9.txt`` and
+``runs/excerpts/top-eco-before.txt``.
+
+The antenna gate-sizing step, which had never run on a layout, was taken out
+of the final stage. An antenna violation left after the route stage's diode
+rounds is reported and judged by sign-off.

@@ -9,13 +9,9 @@ points on its east edge 18 cycles later (bench ``test=workload``, commit
 ``pclk``. The port and register behaviour is defined in the Dauphin-THP
 interface.
 
-The figures below are those of layout top-be-8, with the tiles of layout
-tile-be-9, and of their sign-off runs top-so-3 and tile-so-6. The release run
-will replace them. The tile is signed off (tile-so-6, SIGNOFF PASS). The top
-is not: top-so-3 ended SIGNOFF OPEN, with 28 checks passed and the
-equivalence and RTL comparisons of five tile scan inputs open (see Open
-weaknesses). It meets setup (+0.540 ns) and hold (+0.020 ns) at every corner
-and mode.
+The figures below are those of release 1.0 (run release-1.0, commit
+fd92666), in which both levels ended SIGNOFF PASS. The block meets setup
+(+0.524 ns) and hold (+0.081 ns) at every corner and mode at sign-off.
 
 Hand-off set
 ------------
@@ -87,7 +83,7 @@ Pins by edge
 ------------
 
 The die is 3,951.36 x 2,816.10 um, fixed at RTL freeze. Pin positions are
-those of the LEF of top-be-8.
+those of the LEF of release-1.0 (``models/thp_top.lef``).
 
 .. list-table::
    :header-rows: 1
@@ -135,22 +131,20 @@ Clocks
    * - ``clk``
      - 100 MHz
      - 25 MHz
-     - 2.936 ns, 1.304 ns
-     - 2.908 to 3.229 ns at the top's flops, 2.749 to 2.970 ns at the tiles'
-     - 0.480 ns over 10,835 flops
+     - 2.899 ns, 1.282 ns
+     - 2.905 to 3.182 ns at the top's flops, 2.710 to 2.949 ns at the tiles'
+     - 0.472 ns over 10,835 flops
    * - ``pclk``
      - 50 MHz
      - 25 MHz
-     - 1.587 ns, 0.684 ns
-     - 1.638 to 1.695 ns
+     - 1.607 ns, 0.693 ns
+     - 1.657 to 1.715 ns
      - 0.058 ns over 571 flops
 
-The mean arrivals are those of sign-off run top-so-3. Insertion and skew are
-measured flat across both levels by ``make flat-timing`` on top-be-8 and
-tile-be-9, against the specification's cap of 4.6 ns. The SRAM clock pins see
-``clk`` at 1.300 to 1.675 ns in the same run. Sign-off run top-so-3 measured a
-clock skew of 0.305 ns and a port skew of 0.166 ns, as the command defines
-them, and a clock pin slew of at most 69 ps at the typical corner.
+The mean arrivals are those that the hand-off SDCs of release-1.0 name.
+Insertion and skew are measured flat across both levels by
+``make flat-timing`` in release-1.0, against the specification's cap of
+4.6 ns. The SRAM clock pins see ``clk`` at 1.087 to 1.615 ns in the same run.
 
 The two clocks are asynchronous. Both must run whenever either reset is
 asserted.
@@ -243,45 +237,73 @@ Test pins
 
 The block uses full mux-D scan, and ``scan_en`` also opens every clock gate.
 Chains 0 to 7 hold 1,353 to 1,355 flops each, through three tile chains of
-367 or 368, and chain 8 holds 571 (run top-be-8). The shift simulation passes
-all nine chains on the final netlists (``scripts/scan/scan_shift.sh`` on
-top-be-8 and tile-be-9).
+367 or 368, and chain 8 holds 571. The top's flops of each core chain follow
+its last tile chain, so every tile scan input is driven as the RTL drives it.
+The shift simulation passes all nine chains on the final netlists
+(``scripts/scan/scan_shift.sh`` in release-1.0).
 
 Power
 -----
 
-**These power figures are provisional.** The full-load and idle figures of the
-standard cells and of the SRAMs are being measured again. Until then the
-table holds the figures of the runs named.
+The figures come from one run of ``scripts/power/idle_power.sh`` in
+release-1.0. Full load is the sustained window of the ``workload`` test (two
+symbols of 2048 tones, 41.6 us), and idle is a 40 us window of the ``idle``
+test with no tones and APB quiet. Activity comes from a simulation of the
+final netlists of both levels, and power from OpenSTA with the extracted
+parasitics of each corner. SRAM power counts each macro access by the state
+of its enables and is an estimate from the kit's SRAM models.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (typical corner)
-     - Value
+   * - Corner
      - Run
-   * - Standard cells, full load (sustained workload)
-     - 179.98 mW (top 51.22 mW, six tiles 128.76 mW)
-     - ``scripts/power/idle_power.sh`` on top-be-8 and tile-be-9, 4539aef
-   * - Standard cells, idle (no tones, APB quiet)
-     - 2.36 mW (top 2.30 mW, six tiles 0.06 mW), 1.31% of full load
-     - ``scripts/power/idle_power.sh`` on top-be-8 and tile-be-9, 4539aef
-   * - Whole block at sign-off, full load
-     - 198.29 mW, of which 146.63 mW in the tiles and SRAMs
-     - top-so-3
-   * - One tile at sign-off, full load
-     - 21.43 mW
-     - tile-so-6
-   * - SRAM macros, full load
-     - about 18.0 mW (estimate: 146.63 mW less six tiles at 21.43 mW)
-     - top-so-3 and tile-so-6
-   * - SRAM macros, idle
-     - not measured
-     -
+     - Top cells
+     - Tile cells (six)
+     - Standard cells
+     - SRAMs (estimate)
+   * - typical
+     - full load
+     - 51.56 mW
+     - 128.75 mW
+     - 180.31 mW
+     - 36.31 mW
+   * - typical
+     - idle
+     - 2.25 mW
+     - 0.06 mW
+     - 2.31 mW
+     - 0.01 mW
+   * - slow (1.08 V, 125 C)
+     - full load
+     - 44.66 mW
+     - 105.09 mW
+     - 149.75 mW
+     - 27.13 mW
+   * - slow (1.08 V, 125 C)
+     - idle
+     - 1.85 mW
+     - 0.13 mW
+     - 1.98 mW
+     - 0.04 mW
+   * - fast (1.32 V, −40 C)
+     - full load
+     - 59.75 mW
+     - 157.87 mW
+     - 217.62 mW
+     - 49.19 mW
+   * - fast (1.32 V, −40 C)
+     - idle
+     - 2.76 mW
+     - 0.09 mW
+     - 2.85 mW
+     - 0.02 mW
 
-The SRAM figure rests on the pin power tables of the kit's Liberty model at
-the typical corner alone, so it is an estimate. The idle target is at most 15%
-of the full-load standard-cell power.
+Idle standard-cell power is 1.28% of full load at the typical corner, where
+the specification's limit of 15% applies (1.32% slow, 1.31% fast).
+Standard-cell leakage is 0.03 mW at the typical corner and 0.14 mW at the slow
+corner. The kit's fast SRAM model is characterized at −55 C. Sign-off's own
+power figure for the whole block at full load is 198.18 mW at the typical corner, each tile counted at the 21.43 mW of its own run (release-1.0).
 
 IR drop
 -------
@@ -300,17 +322,17 @@ of the two levels add, so the specification's 3% per rail is shared out as
    * - ``thp_tile``
      - 2.0%
      - 0.1145% (1.374 mV)
-     - tile-so-6
+     - release-1.0
    * - ``thp_top``
      - 1.0%
-     - 0.1152% (1.382 mV)
-     - top-so-3
+     - 0.1086% (1.303 mV)
+     - release-1.0
    * - Block, both levels
      - 3%
-     - 0.230% (VSS 0.204%)
-     - ``scripts/power/ir_sum.py`` on tile-so-6 and top-so-3
+     - 0.223% (VSS 0.197%)
+     - ``scripts/power/ir_sum.py`` in release-1.0
 
-The block thus takes 0.230% of the supply at its pins. The drop of the chip
+The block thus takes 0.223% of the supply at its pins. The drop of the chip
 grid up to those pins comes on top and belongs to the chip's own budget.
 
 Software
@@ -343,22 +365,18 @@ and ``COEF_WDATA`` keep their contents, and the SRAM words are unchanged.
 Open weaknesses
 ---------------
 
-- The top is not signed off. Its equivalence and RTL comparisons fail on the
-  five tile ``scan_in`` pins that the top's scan stitcher rewires, which the
-  sign-off command cannot be told about (top-so-3). The scan shift
-  simulation stands in for them.
-- Hold at the fast corner has +0.020 ns of margin (top-so-3), on the path
-  from ``scan_in[8]``. It rests on the 0 ns minimum input delay of the
-  budgets.
-- The kit's extra DRC rules have not run on the final top layout. On the
-  earlier layout top-be-4 five of their six decks gave 0 markers and the
-  sixth did not finish in 80 minutes (top-so-2).
-- A stricter antenna deck, which counts a diode only on the gate's own net,
-  gave 0 markers on top-be-4 and top-be-8, but it was never seen to fail on a
-  bad input, so that result is a reading and not a check.
-- The final stage's repair on the extracted route is not in this layout. On
-  top-be-4 its incremental detailed route left 23 clock trunk nets open
-  (top-be-5), and its antenna gate sizing has not run on a layout.
-- The block is timed on revision 0.1.3 of the standard-cell Liberty, and on
-  the kit's revision 0.1.4 it misses hold by 0.003 ns (see Reading the set).
-- SRAM power is an estimate, and idle SRAM power is not measured.
+- The kit's extra DRC rules have not run on the released top. On the earlier
+  layout top-be-4 five of their six decks gave 0 markers and the sixth did not
+  finish in 80 minutes (top-so-2). The tile passes them.
+- The block is timed on revision 0.1.3 of the standard-cell Liberty. On the
+  kit's revision 0.1.4, top-be-8 missed hold by 0.003 ns (see Reading the
+  set); the released top has not been timed with it.
+- SRAM power and timing are estimates from the kit's SRAM models, whose fast
+  corner is characterized at −55 C.
+- Hold at the fast corner has +0.081 ns of margin flat, and it rests on the
+  0 ns minimum input delay of the budgets.
+- Reset recovery and removal are timed in functional mode only. In scan shift
+  ``test_mode`` bypasses the synchronizers.
+- Each tile's ``res_valid`` fans out to the collector's select. The tile's
+  timing view sets no capacitance limit on that output, so only the slew at
+  its loads is judged (it passes).

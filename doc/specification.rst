@@ -463,10 +463,9 @@ j of tile t. The top has nine chains:
 No chain ends on a synchronizer's first stage. Tiles are numbered by slot: tiles
 0 to 2 form the upper row from west to east and tiles 3 to 5 the lower row.
 
-From the RTL as it stands we expect about 1,300 flops per tile and about 2,600
-in the top, of which about 570 are on ``pclk``. Chains 0 to 7 then hold about
-1,260 flops each, which shift in about 50 us at 25 MHz. These counts are
-estimates, to be replaced by the scan netlist's.
+The scan netlists hold 1,470 flops per tile and 2,586 in the top, of which
+571 are on ``pclk`` (run release-1.0). Chains 0 to 7 hold 1,353 to 1,355
+flops each, which shift in about 54 us at 25 MHz, and chain 8 holds 571.
 
 Floorplan
 ---------
@@ -747,12 +746,13 @@ for the workload figure, and a quiet window of the same run gives the idle one.
 Under sustained load each tile receives one tone in 6 cycles and holds it for
 14, so all gates stay open and nearly all of about 10,400 flops are clocked. At
 idle only the trunk, the gates and about 60 flops are clocked (the slot counter,
-the synchronizers and the ungated valid, load and handshake flops). We expect
-idle power well under the target. Both figures are to be measured.
+the synchronizers and the ungated valid, load and handshake flops). Measured
+idle power is 1.28% of the workload's at the typical corner
+(``scripts/power/idle_power.sh`` in run release-1.0).
 
-The SRAMs are outside the standard-cell figure. Their power comes only from the
-pin power tables of the kit's SRAM Liberty, at the typical corner, so any SRAM
-power we quote is an estimate.
+The SRAMs are outside the standard-cell figure. Their power comes from the kit's
+SRAM Liberty models (access energies and pin power tables), so any SRAM power
+we quote is an estimate.
 
 Cell budget
 -----------
@@ -773,12 +773,12 @@ cells.
    * - ``thp_tile``
      - 16,000
      - 20,996 (commit 8401d4d)
-     - 22,086 (run tile-be-9)
+     - 22,086 (run release-1.0)
      - 32,000
    * - ``thp_top`` (own logic)
      - 10,000
      - 7,237 (commit 76edf2a)
-     - 21,146, of which 3,438 edge diodes (run top-be-8)
+     - 21,177, of which 3,438 edge diodes (run release-1.0)
      - 20,000
 
 The synthesis log of the top reports 7,251 cells, which include the eight SRAMs
@@ -821,7 +821,7 @@ and the six tiles. The table gives the standard cells alone.
      - 1,109
      - 2,188
      - 398
-     - 6,557
+     - 6,615
    * - Tie cells
      - 1
      - 0
@@ -831,12 +831,12 @@ and the six tiles. The table gives the standard cells alone.
      - 0
      - 12
      - 0
-     - 3,708
+     - 3,681
    * - Total
      - 20,996
      - 22,086
      - 7,237
-     - 21,146
+     - 21,177
 
 The tile is over its plan because its arithmetic (the two complex
 multipliers, the line updates and the gain scaling) takes 18,415 logic cells
@@ -845,20 +845,19 @@ and inverters, more than the plan's 16,000 for the whole tile. Its flops hold
 repair and the port drivers.
 
 The top's own logic is under its plan at synthesis, and its flops hold 76% of
-its synthesized area. Layout then adds 13,909 cells, nearly twice what
+its synthesized area. Layout then adds 13,940 cells, nearly twice what
 synthesis gave it:
 
-- 6,159 buffers and delay cells, mostly repeaters and fanout buffers that
-  repair puts on the long nets across the die (5,207), the rest port
-  buffers, the clock trunk and its padding, and hold cells;
+- 6,217 buffers and delay cells, mostly repeaters and fanout buffers that
+  repair puts on the long nets across the die, the rest port buffers, the
+  clock trunk and its padding, and hold cells;
 - 4,042 tie cells, since the flow gives tied pins their own tie cells (2,376
   reset pins of flops without reset and 1,360 unused SRAM pins);
-- 3,708 antenna diodes, 3,438 beside the tile inputs and the gates that the
-  tile outputs drive, and 270 from antenna repair.
+- 3,681 antenna diodes, 3,438 beside the tile inputs and the gates that the
+  tile outputs drive, and 243 from antenna repair.
 
-The whole block holds 6 x 22,086 + 21,146 = 153,662 placed cells (run
-top-be-8 with the tiles of tile-be-9), against the plan's estimate of about
-106,000. At synthesis it was 6 x 20,996 + 7,237 = 133,213.
+The whole block holds 6 x 22,086 + 21,177 = 153,693 placed cells (run
+release-1.0), against the plan's estimate of about 106,000. At synthesis it was 6 x 20,996 + 7,237 = 133,213.
 
 ``MULTIPLIERS`` is set once, at the first synthesis of the full design: both
 values are synthesized, and the one whose tile comes nearest 16,000 cells is
@@ -891,19 +890,19 @@ here with its run:
 - the tile's 255,000 um² of cells for 16,000 cells, and the top's 0.20 mm² for
   10,000 cells (the outlines were fixed from measured areas instead);
 - the spine's count of about 1,100 crossing wires and its 0.92 mm minimum
-  height (the routed top has 0 overflow, run top-be-8);
-- the west edge's pin count of about 210 (245 in the LEF of run top-be-8);
+  height (the routed top has 0 overflow, run release-1.0);
+- the west edge's pin count of about 210 (245 in the LEF of run release-1.0);
 - the clock trunk's 0.8 ns per mm and 1.6 ns (1.801 ns on average to the tile
   clock pins, clock tree stage of run top-be-4, on placement parasitics);
-- the path estimates of the tile port budgets (the dispatch hop has +4.858 ns
-  of setup slack at the slow corner, ``make flat-timing`` on top-be-8 and
-  tile-be-9);
+- the path estimates of the tile port budgets (the dispatch hop has +4.855 ns
+  of setup slack at the slow corner and +0.393 ns of hold at the fast corner,
+  ``make flat-timing`` in run release-1.0);
 - the flop counts and chain lengths of Scan and test (1,470 flops per tile,
   2,586 in the top of which 571 on ``pclk``, chains 0 to 7 of 1,353 to 1,355
-  flops, run top-be-8);
+  flops, run release-1.0);
 - the counts of ungated and idle-clocked flops under Clock gates and enables
-  and under Power (idle power is 1.31% of the workload's,
-  ``scripts/power/idle_power.sh`` on top-be-8 and tile-be-9).
+  and under Power (idle power is 1.28% of the workload's,
+  ``scripts/power/idle_power.sh`` in run release-1.0).
 
 Figures that rest on the SRAM model are estimates. The read data times of 7.27
 to 7.58 ns and the capture margin of about 2 ns under SRAM paths come from the

@@ -259,6 +259,16 @@ that far.
      - 0
      - 0 (router), 0 antenna
      - 393,211 um2 cells (21,177), 52.8% with outlines
+   * - Release 1.0, both levels from RTL, signoff --release
+     - release-1.0
+     - fd92666
+     - SIGNOFF PASS at both levels (29 and 32 checks), own scripts 7 of 7
+     - +0.524 ns (top), +0.228 ns (tile)
+     - 0
+     - +0.081 ns (top), +0.058 ns (tile)
+     - 0
+     - 0 markers (main rules)
+     - 393,211 um2 top cells, 293,447 um2 tile cells
    * - Tile sign-off
      - tile-so-6
      - 72d3cfa
@@ -281,3 +291,4 @@ Records:
 - :doc:`thp_top_route` for top-be-1 to top-be-9 and tile-be-9
 - :doc:`signoff_runs` for tile-so-3 to tile-so-6 and top-so-1 to top-so-3
 - :doc:`trial_synthesis` for the first synthesis of both levels
+- :doc:`release_1.0` for release-1.0

@@ -10,12 +10,23 @@ its own 50 MHz clock. The top level is `thp_top`.
 
 ![Routed top level: SRAMs in the west block, six tiles in the east block, the spine between the rows, TopMetal straps over all](runs/thp_top_route.png)
 
-`thp_tile` is signed off: its full `signoff run` ended SIGNOFF PASS (run
-tile-so-6). `thp_top` is not: its full run ended SIGNOFF OPEN with 28 checks
-passed and two open, the equivalence and RTL comparisons of five tile scan
-inputs that the command cannot be told about (run top-so-3, see Status).
-Both levels are routed and streamed to GDS at the outlines fixed at RTL
-freeze and meet setup and hold at every corner and mode.
+## Release 1.0
+
+Release 1.0 is commit fd92666. One `make signoff RELEASE=1` from a fresh
+clone, with `build/` a link to an empty folder, built both levels from RTL to
+GDS and the hand-off set, ran `signoff run --release` at both levels and then
+the project's own checks (run release-1.0, `runs/release_1.0.rst`).
+Both levels ended SIGNOFF PASS: `thp_tile` with 29 checks passed and
+`thp_top` with 32, with `signoff/pending` empty, and all seven steps of the
+run passed, the own scripts among them.
+
+Closed in this release: both levels through layout at the outlines fixed at
+RTL freeze, the top's scan threaded behind the tiles so that every macro input
+keeps its RTL net, the final stage's ECO on the extracted route (proved on
+top-be-9, see `runs/thp_top_route.rst`), the faults of this design in
+sign-off's fault check, the stand-alone hand-off set with the top's models in
+`models/`, and the measured power and latency. What is open or left out is
+listed under Status.
 
 ## RTL freeze
 
@@ -32,29 +43,35 @@ failing test; there have been none. The derivation is in the specification
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Symbol of 2048 tones | at most 2048 cycles | 2048 cycles | bench `test=workload`, 213b06b |
-| Latency, tone accepted to output | at most 25 cycles | 18 cycles | bench `test=workload`, 213b06b |
-| Results against the reference model | bit-exact | every bench run passes at both levels (top 14 of 14, tile 13 of 13 items), and 20 of 20 gate-level runs at each level | runs top-so-3 and tile-so-6 |
-| Tile cells | 32,000 (16,000 planned) | 20,996 at synthesis (19,887 without buffers), 22,086 routed | `make synth`, 8401d4d; run tile-be-9, 72d3cfa |
-| Top's own cells | 20,000 (10,000 planned) | 7,251 at synthesis (6,853 without buffers), 21,146 routed with 3,438 edge diodes | `make synth BLOCK=thp_top`, 76edf2a; run top-be-8, 4539aef |
-| Tile utilization at RTL freeze | 58% | 58.1% placed | `scripts/check_floorplan.tcl` on tile-be-9, 72d3cfa, 15 of 15 items |
-| Top utilization (cells plus SRAM and tile outlines over core) | 52% | 52.0% placed | `scripts/check_floorplan.tcl` on the placement of top-be-8 (built at 72d3cfa), 42 of 42 items |
-| Tile setup, slow corner | slack at least 0 | +0.228 ns at sign-off, every corner and mode | run tile-so-6 on tile-be-9, 72d3cfa |
-| Tile hold, fast corner | slack at least 0 | +0.058 ns at sign-off, every corner and mode | run tile-so-6 on tile-be-9, 72d3cfa |
-| Top setup, slow corner | slack at least 0 | +0.540 ns at sign-off, every corner and mode | run top-so-3 on top-be-8, 4539aef |
-| Top hold, fast corner | slack at least 0 | +0.020 ns at sign-off, every corner and mode (+0.029 ns in the flow's final report) | run top-so-3 on top-be-8, 4539aef |
-| Flat setup and hold across both levels | slack at least 0 | setup +0.518 ns (func, slow), hold +0.020 ns (fast), dispatch hop +4.858 ns setup (slow) and +0.364 ns hold (fast) | `make flat-timing` on top-be-8 and tile-be-9, 4539aef |
-| Clock insertion delay, pin to any flop | at most 4.6 ns | 3.229 ns flat (tile flops 2.749 to 2.970 ns, top flops 2.908 to 3.229 ns), skew 0.480 ns | `make flat-timing`, 4539aef |
-| Tile clock insertion (share of the cap) | 2.0 ns | 1.453 ns, skew 0.192 ns | `make clock-report` on tile-be-9, 72d3cfa |
-| Top trunk to the tile clock pins (share of the cap) | 2.3 ns | 1.801 ns on average (placement parasitics) | clock tree stage of top-be-4, 816006a, which top-be-8 reuses |
-| Routing | no violation | 0 overflow, 0 router and 0 antenna violations at both levels; sign-off drc 0 markers at the tile | runs tile-be-9, top-be-8 and tile-so-6 |
-| TopMetal2 spacing (TM2.bR) on the top's GDS | no violation | 0 of 95 polygons | `scripts/check_tm2_spacing.py` on top-be-8, 4539aef |
-| Scan chains, shift simulation on the final netlists | every chain | tile 4 of 4, top 9 of 9 (11,406 flops) pass | `scripts/scan/scan_shift.sh` on tile-be-9 and top-be-8, 4539aef |
-| Idle power | at most 15% of workload | idle 2.36 mW against 179.98 mW under the workload (1.31%), standard cells of both levels at the typical corner | `scripts/power/idle_power.sh` on top-be-8 and tile-be-9, 4539aef |
-| Static IR drop | 3% in all (2.0% tile, 1.0% top) | tile 0.1145%, top 0.1152%, sum 0.230% (VDD; VSS 0.204%) | runs tile-so-6 and top-so-3, `scripts/power/ir_sum.py`, d5d930a |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 96.7% and 95.0%; tile 100% and 100% with both benches, 96.7% and 95.0% by the design's own bench alone, which binds at a release | runs top-so-3 and tile-so-6 |
-| Coverage | 90% of lines and branches | top 100% and 99.3%, tile 100% and 100% | runs top-so-3 and tile-so-6 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks); top SIGNOFF OPEN (28 passed, equiv and rtl open on a limit of the command) | runs tile-so-6, 72d3cfa, and top-so-3, 4539aef |
+| Symbol of 2048 tones | at most 2048 cycles | 2048 cycles at both levels | release-1.0 (bench), fd92666 |
+| Latency, tone accepted to output | at most 25 cycles | 18 cycles in the RTL bench at both levels; 18 cycles on the final netlists of both levels together | release-1.0, fd92666 |
+| Results against the reference model | bit-exact | every bench run passes (top 14 of 14 items, tile 13 of 13 items) and every gate-level run (top 20 of 20, tile 20 of 20) | release-1.0, fd92666 |
+| Tile cells | 32,000 (16,000 planned) | 20,996 at synthesis, 22,086 placed and routed | release-1.0, fd92666 |
+| Top's own cells | 20,000 (10,000 planned) | 7,237 at synthesis, 21,177 placed and routed | release-1.0, fd92666 |
+| Whole block, placed cells | about 106,000 (plan) | 6 x 22,086 + 21,177 = 153,693 | release-1.0, fd92666 |
+| Die areas (outlines fixed at RTL freeze) | tile 513,400 um2, top 11,128,000 um2 | tile 513,312 um2 (714.72 x 718.20 um), top 11,127,425 um2 (3,951.36 x 2,816.10 um) | release-1.0, fd92666 |
+| Tile utilization at RTL freeze | 58% | 58.1% placed | `scripts/check_floorplan.tcl` in release-1.0, 15 of 15 items, fd92666 |
+| Top utilization (cells plus SRAM and tile outlines over core) | 52% | 52.0% placed | `scripts/check_floorplan.tcl` in release-1.0, 42 of 42 items, fd92666 |
+| Tile setup, slow corner | slack at least 0 | +0.228 ns, every corner and mode | release-1.0, fd92666 |
+| Tile hold, fast corner | slack at least 0 | +0.058 ns, every corner and mode | release-1.0, fd92666 |
+| Top setup, slow corner | slack at least 0 | +0.524 ns, every corner and mode | release-1.0, fd92666 |
+| Top hold, fast corner | slack at least 0 | +0.081 ns, every corner and mode | release-1.0, fd92666 |
+| Flat setup and hold across both levels | slack at least 0 | setup +0.502 ns (func, slow), hold +0.081 ns (fast), dispatch hop +4.855 ns setup (slow) and +0.393 ns hold (fast) | `make flat-timing` in release-1.0, fd92666 |
+| Core reset recovery and removal at the SRAM control registers (DR10) | slack at least 0 | recovery +5.887 ns (slow), removal +1.116 ns (fast), on the 3 reset pins released from the core reset synchronizer | `make flat-timing` in release-1.0, fd92666 |
+| Clock insertion delay, pin to any flop | at most 4.6 ns | 3.182 ns flat to the worst `clk` flop, skew 0.472 ns over 10,835 flops; `pclk` 1.715 ns | `make flat-timing` in release-1.0, fd92666 |
+| Tile clock insertion (share of the cap) | 2.0 ns | 1.453 ns, skew 0.192 ns | `make clock-report` on tile-be-9, 72d3cfa (the release rebuilt the same tile) |
+| Top trunk to the tile clock pins (share of the cap) | 2.3 ns | 1.801 ns on average, placement parasitics; not measured again since | clock tree stage of top-be-4, 816006a |
+| Routing | no violation | 0 overflow, 0 router and 0 antenna violations at both levels; sign-off routing and antenna pass at both levels | release-1.0, fd92666 |
+| Design rules | no violation | main rules 0 markers at both levels; the command leaves out the extra rules and density at a release over 10,000 cells (tile extra rules 0 markers in tile-so-6, 72d3cfa, on the same tile) | release-1.0, fd92666 |
+| TopMetal2 spacing (TM2.bR) on the top's GDS | no violation | 0 of 95 polygons | `scripts/check_tm2_spacing.py` in release-1.0, fd92666 |
+| Scan chains, shift simulation on the final netlists | every chain | tile 4 of 4 chains (1,470 flops), top 9 of 9 (11,406 flops) pass | `scripts/scan/scan_shift.sh` in release-1.0, fd92666 |
+| Idle power | at most 15% of workload | idle 2.31 mW against 180.31 mW under the workload (1.28%), standard cells of both levels at the typical corner (1.32% slow, 1.31% fast) | `scripts/power/idle_power.sh` in release-1.0, fd92666 |
+| Power at full load (no limit) | none | standard cells 180.31 mW (top 51.56 mW, six tiles 128.75 mW) and SRAMs 36.31 mW (estimate) at the typical corner; slow 149.75 and 27.13 mW, fast 217.62 and 49.19 mW | `scripts/power/idle_power.sh` and sign-off power in release-1.0, fd92666 |
+| Static IR drop | 3% in all (2.0% tile, 1.0% top) | tile 0.1145%, top 0.1086%, sum 0.223% on VDD (VSS 0.197%) | release-1.0, fd92666 |
+| Mutants caught, the design's own bench | 85% of 30, 70% of 20 in control | tile 96.7% and 95.0%, top 96.7% and 95.0% | release-1.0, fd92666 |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.3% | release-1.0, fd92666 |
+| Faults of this design | each caught | tile 4 of 4, top 4 of 4 | release-1.0, fd92666 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (29 checks passed), top SIGNOFF PASS (32 checks passed) | release-1.0, fd92666 |
 
 ## Layout of the repository
 
@@ -64,12 +81,14 @@ failing test; there have been none. The derivation is in the specification
 | `model/` | bit-exact reference model, its unit tests and the case generator |
 | `tests/cases/` | generated stimulus and expected results |
 | `tests/xprop/` | four-state simulation in Icarus |
+| `tests/faults/` | faults of this design that sign-off plants (patches and damaged inputs) |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library (`flow/lib`) and per-level stage scripts |
 | `scripts/` | the project's own checks and helpers |
 | `signoff/` | sign-off configuration per level and the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
+| `models/` | the top's LEF and slow and fast Liberty, generated by `make handoff` and `make models` |
 | `runs/` | run records and layout pictures |
 
 ## Tools
@@ -92,46 +111,64 @@ run --early` on its netlist. It ends with a line `N passed, N failed`.
 
 ## Building
 
-    make final gds views BLOCK=thp_tile    # 4 threads, about 25 minutes here
-    make final gds handoff BLOCK=thp_top   # 8 threads, about 1 hour here
+    make final gds views BLOCK=thp_tile    # 4 threads, 18 minutes here from RTL
+    make final gds handoff BLOCK=thp_top   # 8 threads, 36 minutes here from RTL
     make flat-timing                        # both levels' final netlists and SPEFs
-    make signoff                            # all of the above, signoff at both levels and the own checks
+    make signoff RELEASE=1                  # all of the above, signoff --release at both levels, own checks
+    make models BLOCK=thp_top               # copies the top's built LEF and Liberty into models/
 
 Each stage writes `build/BLOCK/N_stage.odb` and is redone only when the
 content of its inputs changes. Each level runs at a pinned thread count,
-since placement and routing repeat exactly only at the same count.
-`make handoff` collects the GDS, LEF, Liberty at every corner, netlist,
-per-corner SPEF and both modes' SDC of a level in `build/BLOCK/handoff/`.
+since placement and routing repeat exactly only at the same count (the
+release rebuilt the tile and the top with the same figures as tile-be-9 and
+top-be-9). `make handoff` collects the GDS, LEF, Liberty at every corner,
+netlist, per-corner SPEF and stand-alone SDC of each mode of a level in
+`build/BLOCK/handoff/`; the integration notes describe the set.
 
 ## Status
 
 Closed: specification, interface, design review, reference model, RTL of both
-levels (frozen), testbenches, constraints of both levels, both levels through
-scan, clock tree, routing, fill and GDS at the frozen outlines, the top's
-scripted clock trunk, the project's own checks (floorplan and scan targets,
-scan shift simulation, flat timing and insertion, idle power, IR-drop sum,
-TopMetal2 spacing), the hand-off views, CI with coverage, and the full
-sign-off runs of both levels on the final layouts (tile-so-6: SIGNOFF PASS;
-top-so-3: SIGNOFF OPEN).
+levels (frozen), testbenches, constraints, both levels through scan, clock
+tree, routing, the final stage's ECO, fill and GDS at the frozen outlines, the
+project's own checks (floorplan and grid targets, scan shift simulation, flat
+timing with insertion and reset recovery, power at every corner with idle
+ratio and gate-level latency, IR-drop sum, TopMetal2 spacing), the faults of
+this design, the hand-off set with stand-alone SDCs and the committed models,
+CI with coverage, and release 1.0.
 
-Open (each with its figure in `signoff/pending`):
+Open: nothing stands in `signoff/pending` or `tb/pending`.
 
-- Sign-off equivalence and RTL comparison of the top (`thp_top:equiv:macros`,
-  `thp_top:rtl:macros`, reasons starting 'tool:'): 5 of 4,718 tile inputs, the
-  tile `scan_in` pins that the top's stitcher rewires, differ from the
-  synthesized netlist, and `[[inserted]]` takes only ports. The project's own
-  stand-in is the scan shift simulation (`scripts/scan/scan_shift.sh`), which
-  traces and shifts all nine top chains through those pins (pass on
-  top-be-8). Retried with signoff 1.6d in top-so-3, with the same result.
+Left out or not run, and weaknesses, with reasons:
 
-Left out or not run, with reasons:
+- The kit's extra DRC rules and the density rules at the release, which the
+  command leaves out for a design of over 10,000 cells (both levels). The
+  top also sets `[decks] extra_rules = false` for its working runs. On an
+  earlier top layout (top-be-4, run top-so-2) five of the six extra decks
+  ended with 0 markers and the sixth ran for 80 minutes without finishing;
+  they have not run on the released top. The released tile passed them in
+  tile-so-6.
+- The lock check reads N/A in the release run, because the fresh clone has no
+  locked files beside it; CI and every working run compare them (pass).
+- DR11: the planted fault is caught only because the flag's timing moves by
+  two edges. The hazard itself, an asynchronous flag sampled differently by
+  two flops, is seen by no check (design review, DR11).
+- Sign-off's gate-level runs of the top take the tiles as RTL. The final
+  netlists of both levels are simulated together only by
+  `scripts/power/idle_power.sh` (workload and idle, latency 18 cycles).
+- The flow and sign-off time the standard cells with the Liberty of the
+  OpenROAD flow scripts' platform (revision 0.1.3). With the kit's own
+  revision 0.1.4, top-be-8 read −0.003 ns of hold at the fast corner; the
+  released top has not been timed with it.
+- SRAM power and timing rest on the kit's SRAM models and are estimates; the
+  kit's fast SRAM model is characterized at −55 C.
+- Reset recovery and removal are timed in functional mode only; in shift
+  mode `test_mode` bypasses the synchronizer.
+- The top's trunk share of the insertion (1.801 ns) was last measured on
+  top-be-4's placement; the flat insertion of the release covers it.
+- Each tile's `res_valid` output fans out to the collector's select. In the
+  released top its net has 2 to 53 pins (buffers and antenna diodes
+  included) and the electrical check passes at the loads, but the tile's
+  timing view sets no capacitance limit on the output, so the pin's own load
+  is not judged.
+- The scan stitching code is repeated between the two levels.
 
-- The kit's extra DRC rules at the top (`[decks] extra_rules = false` in
-  `signoff/thp_top.toml`), as the command leaves them out at a release for a
-  design of over 10,000 cells. In top-so-2 five of their six decks ended with
-  0 markers on an earlier layout of the top (top-be-4) and the sixth ran for
-  80 minutes without finishing. The tile runs them (0 markers, tile-so-6).
-- The final stage's ECO (repair on the extracted route) is in the flow but not
-  in the signed layout: on top-be-4 its incremental detailed route left 23
-  clock trunk nets open (top-be-5). Its antenna gate sizing has not run on a
-  layout. See `runs/thp_top_route.rst`.

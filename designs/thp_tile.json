@@ -69,7 +69,7 @@
   },
   "goal": {
     "figure": "cells",
-    "claimed": 16000
+    "claimed": 20996
   },
   "lineage": {
     "kind": "own",

@@ -11,6 +11,7 @@ fail() {
 }
 
 # SETTINGS
+design=designs/thp_top.json
 tile_netlist=build/thp_tile/final/thp_tile.v
 top_netlist=build/thp_top/final/thp_top.v
 tile_parasitics=build/thp_tile/parasitics/5_final
@@ -23,6 +24,7 @@ unannotated_max_pct=1
 
 while [ $# -gt 0 ]; do
     case "$1" in
+        --design) design=$2; shift 2 ;;
         --tile-netlist) tile_netlist=$2; shift 2 ;;
         --top-netlist) top_netlist=$2; shift 2 ;;
         --tile-parasitics) tile_parasitics=$2; shift 2 ;;
@@ -53,10 +55,30 @@ sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 sram_models="$sram_dir/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $sram_dir/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 sdc=constraints/thp_top.func.sdc
 
-for tool in verilator yosys sta python3; do
+for tool in verilator yosys sta python3 jq; do
     command -v $tool >/dev/null || fail "$tool is not installed"
 done
-inputs="$tile_netlist $top_netlist $platform_lib $sram_models $sdc"
+
+# DESIGN
+# RTL and bench come from the design file. An ECO's design takes them from its
+# patched copy, and its runs name their case files (+cases), which are passed
+# on as the workload run gives them.
+[ -s "$design" ] || fail "$design is missing or empty"
+rtl_files=$(jq -r '.files[]' "$design") || fail "cannot read the RTL files of $design"
+[ -n "$rtl_files" ] || fail "$design lists no RTL"
+[ "$(jq '.bench.files | length' "$design")" = 1 ] || fail "$design must list exactly one bench file"
+bench=$(jq -r '.bench.files[0]' "$design")
+workload_args=$(jq -r 'first(.bench.plusargs[] | select(split(" ") | index("+test=workload"))) // empty' "$design")
+[ -n "$workload_args" ] || fail "$design has no +test=workload run"
+bench_args=()
+for word in $workload_args; do
+    case $word in
+        +test=*|+seed=*) ;;
+        *) bench_args+=("$word") ;;
+    esac
+done
+
+inputs="$tile_netlist $top_netlist $platform_lib $sram_models $sdc $rtl_files $bench"
 for corner in $corners; do
     inputs="$inputs $cell_lib_dir/sg13g2_stdcell_${cell_view[$corner]}.lib"
     inputs="$inputs $sram_dir/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_${sram_view[$corner]}.lib"
@@ -87,12 +109,11 @@ verilator_flags=(--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno
 # WINDOWS FROM THE RTL
 # Both runs are cycle for cycle those of the netlists, so the RTL gives the
 # windows: the workload's, as in sign-off, and the idle test's.
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/thp_top.json"))["files"]))')
-verilator "${verilator_flags[@]}" -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0" --Mdir "$out/rtl" -o bench scripts/power/clock_gates.sv $sram_models $rtl_files tb/thp_tb.sv \
+verilator "${verilator_flags[@]}" -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0" --Mdir "$out/rtl" -o bench scripts/power/clock_gates.sv $sram_models $rtl_files "$bench" \
     >"$out/rtl.log" 2>&1 || fail "RTL bench did not build (see $out/rtl.log)"
 
 run_rtl() {
-    "$out/rtl/bench" +test=$1 +seed=1 >"$out/rtl_$1.log" 2>&1
+    "$out/rtl/bench" +test=$1 +seed=1 "${bench_args[@]}" >"$out/rtl_$1.log" 2>&1
 }
 run_rtl workload & workload_job=$!
 run_rtl idle & idle_job=$!
@@ -127,9 +148,8 @@ yosys -q -p "read_liberty -ignore_miss_func $platform_lib; write_verilog -noattr
 # Only the netlists are traced, so every line of the testbench and the SRAM
 # edge counters is turned off but those of the dut instance. Turned off there too, the instance takes the
 # top's own cells and nets out of the trace, and only the tiles are left.
-bench=tb/thp_tb.sv
 read -r dut_from dut_to bench_lines < <(awk '/^[ \t]*thp_top[ \t]+dut[ \t]*\(/ && !start { start = NR }
-    start && !end && /^[ \t]*\);/ { end = NR } END { print start + 0, end + 0, NR }' $bench)
+    start && !end && /^[ \t]*\);/ { end = NR } END { print start + 0, end + 0, NR }' "$bench")
 [ "$dut_from" -gt 1 ] && [ "$dut_to" -gt "$dut_from" ] && [ "$dut_to" -lt "$bench_lines" ] \
     || fail "cannot find the lines of the dut instance in $bench"
 {
@@ -142,7 +162,7 @@ read -r dut_from dut_to bench_lines < <(awk '/^[ \t]*thp_top[ \t]+dut[ \t]*\(/ &
 verilator "${verilator_flags[@]}" --trace-saif --trace-underscore -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0" \
     --Mdir "$out/gate" -o bench "$out/trace.vlt" "$out/cells.v" scripts/power/clock_gates.sv $sram_models \
     "$tile_netlist" "$top_netlist" \
-    tb/thp_tb.sv scripts/power/window.sv scripts/power/sram_edges.sv >"$out/gate.log" 2>&1 \
+    "$bench" scripts/power/window.sv scripts/power/sram_edges.sv >"$out/gate.log" 2>&1 \
     || fail "gate-level bench did not build (see $out/gate.log)"
 
 # The SAIF counts from $dumpvars but gives the whole run as its duration, so
@@ -150,7 +170,7 @@ verilator "${verilator_flags[@]}" --trace-saif --trace-underscore -MAKEFLAGS "OP
 # opens gets one transition too many, under 0.1% of a clock net's count.
 run_gate() {
     local test=$1 from=$2 to=$3
-    "$out/gate/bench" +test=$test +seed=1 +power_from_ns=$from +power_to_ns=$to +power_saif="$out/$test.saif" \
+    "$out/gate/bench" +test=$test +seed=1 "${bench_args[@]}" +power_from_ns=$from +power_to_ns=$to +power_saif="$out/$test.saif" \
         >"$out/gate_$test.log" 2>&1
 }
 run_gate workload "$workload_from" "$workload_to" & workload_job=$!
@@ -264,6 +284,7 @@ done
 report=$out/power.rpt
 ratio=$(awk -v w="${figures[typ,workload,cells_mw]}" -v i="${figures[typ,idle,cells_mw]}" 'BEGIN { printf "%.2f", 100 * i / w }')
 {
+    echo "design $design, bench $bench${bench_args[*]:+ ${bench_args[*]}}"
     echo "top  $top_netlist, $top_parasitics.CORNER.spef"
     echo "tile $tile_netlist, $tile_parasitics.CORNER.spef"
     echo "workload window $workload_from to $workload_to ns, idle window $idle_from to $idle_to ns"

@@ -6,13 +6,13 @@ import sys
 
 import klayout.db as kdb
 
-GDS = "build/thp_top/final/thp_top.gds"
 LAYER = (134, 0)
 GAP_UM = 4.0
 PIECE_UM = 200.0
 
+gds = sys.argv[1] if len(sys.argv) > 1 else "build/thp_top/final/thp_top.gds"
 layout = kdb.Layout()
-layout.read(GDS)
+layout.read(gds)
 top = layout.top_cells()[0]
 layer = layout.find_layer(*LAYER)
 if layer is None:
@@ -47,6 +47,6 @@ if found is None:
 
 piece, width = found
 top.shapes(layer).insert(piece)
-layout.write(GDS)
+layout.write(gds)
 print(f"TopMetal2 piece {piece.left * dbu:.3f} {piece.bottom * dbu:.3f} {piece.right * dbu:.3f} "
       f"{piece.top * dbu:.3f} added {GAP_UM:g} um beside a strap {width * dbu:g} um wide")

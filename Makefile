@@ -246,13 +246,20 @@ eco-source: $(eco_design)
 $(eco_build)/source.sha256: $(eco_sources) eco/line_disable.patch FORCE
 	$(call stamp,$(eco_sources) eco/line_disable.patch,)
 
-# With no fuzz allowed, a hunk whose context has changed stops the copy.
+# With no fuzz allowed, a hunk whose context has changed stops the copy. The
+# faults of tests/faults, patched too, are written again with the copy's paths
+# for the sign-off of the ECO, which plants them at the project's root.
 $(eco_design): $(eco_build)/source.sha256
 	rm -rf $(eco_build)/src
 	mkdir -p $(eco_build)/src
 	tar -cf - $(eco_sources) | tar -xf - -C $(eco_build)/src
 	patch -p1 -d $(eco_build)/src --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
 		<eco/line_disable.patch
+	rm -rf $(eco_build)/faults
+	mkdir -p $(eco_build)/faults
+	for fault in $(eco_build)/src/tests/faults/*.patch; do \
+		sed -E 's,^(---|\+\+\+) ([ab])/,\1 \2/$(eco_build)/src/,' $$fault >$(eco_build)/faults/$$(basename $$fault); \
+	done
 	touch $@
 
 # The file list is read from the patched design once the copy exists.

@@ -162,3 +162,83 @@ names the test or run that covers it.
        reset leaves the word with either its old or its new value, whole.
        Software reads it back or writes it again.
      - Reset-in-every-cycle runs, which accept exactly those two outcomes.
+
+Line disable
+------------
+
+The per-line disable of release 1.1 changes the architecture, so its plan had
+the same review, by an engineer who had no part in it. It read the
+requirements, the plan of the change and the released interface and
+specification. DR14 to DR17 are its findings. Two lesser points were taken up
+as well: start cells that repair resizes stay locked like the rest, and the
+read data of ``LINE_ENABLE`` share the write's address decode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR14
+     - ``LINE_ENABLE`` is 0x7 on both sides and a tone arrives every cycle.
+       ``rst_n`` pulses alone and the core mask returns to 0xF, ``in_ready``
+       rises three edges after the reset, and the resent 0x7 lands several
+       edges later, so six to eight tones carry a nonzero line 3. After
+       ``presetn`` alone, a ``CTRL.ENABLE`` write lets about two tones run on
+       the core's old mask before the 0xF resend lands.
+     - Serious
+     - The APB side keeps an in-step flag, cleared when it sees either reset
+       and set on the resend's acknowledge. The core's enable is
+       ``CTRL.ENABLE`` AND the flag, so ``in_ready`` stays low until both
+       sides hold the same mask. The interface gives the new bound, the ninth
+       ``pclk`` edge after the reset ends plus three ``clk`` edges.
+     - The top bench's ``line_reset`` run: each reset alone and both at the
+       minimum length, in each cycle of the handshake and of a resend, with a
+       line disabled and a tone offered every cycle. Its monitors check the
+       mask of every tone and the ``in_ready`` bound. The planted fault
+       ``line_enable_without_in_step`` (the run enable without the flag) fails
+       it.
+   * - DR15
+     - ``presetn`` alone with line 3 down. The resend of 0xF rises, software
+       writes 0x7, finds the request high and completes on the resend's
+       acknowledge. ``LINE_ENABLE`` reads 0x7 while the core masks with 0xF. A
+       handshake shared with ``COEF_CMD`` would also let a command complete
+       unwritten, and make a line enable write wait for an SRAM bank.
+     - Serious
+     - ``LINE_ENABLE`` has its own handshake. A resend is marked, and a write
+       that finds one in flight waits until its acknowledge reads 0 and then
+       raises its own request. The wait-state bound counts one resend.
+     - The top bench's ``line_reset`` run, with a ``LINE_ENABLE`` write whose
+       setup phase ends in each ``pclk`` cycle of a resend after each reset
+       alone, its read-back and the mask of the next dispatched tone. The
+       planted fault ``line_enable_completes_on_resend`` fails it.
+   * - DR16
+     - In the routed top, the fan-in cones of ``disp_coef[239:0]`` hold the
+       240 bank-select muxes near the SRAM block, the ``stage_tone[0]`` buffer
+       tree and the repeaters of the 1.5 to 2.4 mm bus. Copied cones share no
+       names with them, so a cone copy removes all of them, reroutes the bus
+       on the spine's Metal3 and moves over 240 start cells.
+     - Serious
+     - One AND gate at the D pin of each masked ``disp_coef`` flop. Only the
+       new registers and their logic come from the synthesized copy.
+       Equivalence against the changed RTL proves the result.
+     - Sign-off of the ECO (``thp_top-eco1``): ``[frozen]`` placement with no
+       start cell moved or removed, equivalence against the changed RTL, and
+       the ECO's bounds on cells added and nets routed again.
+   * - DR17
+     - A new session's router misreads the tapered vias of the 125 clock nets
+       on the non-default rule, so release 1.0's final stage reroutes all of
+       them. An ECO that reroutes only the nets it touches reopens the trunk,
+       and the insertion and skew figures of release 1.0 no longer describe a
+       rerouted trunk.
+     - Serious
+     - The ECO reroutes the 125 ruled clock nets as the final stage does, its
+       bound on rerouted nets counts them, and flat timing measures insertion
+       and skew again on the ECO's layout.
+     - Routing and clock checks in the sign-off of the ECO, and the project's
+       flat timing on the ECO's layout, which measures insertion and skew
+       again.
+

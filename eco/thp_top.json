@@ -56,16 +56,21 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1 +cases=build/thp_top_eco/src/tests/cases",
-      "+test=gaps +seed=2 +cases=build/thp_top_eco/src/tests/cases",
-      "+test=coef +seed=3 +cases=build/thp_top_eco/src/tests/cases",
-      "+test=extreme +seed=4 +cases=build/thp_top_eco/src/tests/cases",
-      "+test=reset_core +seed=5 +cases=build/thp_top_eco/src/tests/cases",
-      "+test=reset_core +seed=6 +cases=build/thp_top_eco/src/tests/cases",
-      "+test=reset_apb +seed=7 +cases=build/thp_top_eco/src/tests/cases",
-      "+test=reset_apb +seed=8 +cases=build/thp_top_eco/src/tests/cases",
-      "+test=reset_random +seed=9 +cases=build/thp_top_eco/src/tests/cases",
-      "+test=reset_random +seed=10 +cases=build/thp_top_eco/src/tests/cases"
+      "+test=workload +seed=1",
+      "+test=gaps +seed=2",
+      "+test=coef +seed=3",
+      "+test=extreme +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_core +seed=6",
+      "+test=reset_apb +seed=7",
+      "+test=reset_apb +seed=8",
+      "+test=reset_random +seed=9",
+      "+test=reset_random +seed=10",
+      "+test=line_enable +seed=11",
+      "+test=line_reset +seed=12"
+    ],
+    "defines": [
+      "THP_CASES=\"build/thp_top_eco/src/tests/cases\""
     ]
   },
   "spec": "build/thp_top_eco/src/doc/specification.rst",

@@ -138,3 +138,53 @@ scheme = "qualified"
 from = ["line_payload"]
 to = ["line_mask"]
 reason = "line enable value held on pclk while its request is high, copied into the core mask once the synchronized request reads 1"
+
+# FAULTS OF THIS DESIGN
+# Release 1.0's faults, planted in the patched copy through the copies of
+# tests/faults that make eco-source writes with its paths.
+# DR2 dispatch gate closes with a disp_load bit set
+[[fault]]
+patch = "build/thp_top_eco/faults/dispatch_gate_strands_load.patch"
+fails = "bench:run/test=gaps,seed=2"
+
+# DR12 copied command kept over presetn completes the next command
+[[fault]]
+patch = "build/thp_top_eco/faults/stale_command_after_apb_reset.patch"
+fails = "bench:run/test=reset_apb,seed=7"
+
+# DR11 core-in-reset flag read without its two extra pclk flops
+[[fault]]
+patch = "build/thp_top_eco/faults/core_flag_unstaged.patch"
+fails = "bench:run/test=reset_core,seed=5"
+
+# DR14 run enable from CTRL.ENABLE alone, without the in-step flag
+[[fault]]
+patch = "build/thp_top_eco/faults/line_enable_without_in_step.patch"
+fails = "bench:run/test=line_reset,seed=12"
+
+# DR15 a LINE_ENABLE write completes on a resend's acknowledge
+[[fault]]
+patch = "build/thp_top_eco/faults/line_enable_completes_on_resend.patch"
+fails = "bench:run/test=line_reset,seed=12"
+
+# TM2.bR TopMetal2 piece 4 um beside a wide strap, on the ECO's GDS
+[[fault]]
+name = "tm2_close_strap"
+build = "python3 tests/faults/tm2_close_strap.py build/thp_top_eco/final/thp_top.gds"
+command = "python3 scripts/check_tm2_spacing.py build/thp_top_eco/final/thp_top.gds"
+says = "space 4.000"
+needs = ["build/thp_top_eco/final/thp_top.gds"]
+
+# HAND-OFF MODELS
+# Release 1.1's abstract and timing views, kept beside release 1.0's
+[[rebuilt]]
+committed = "models/release_1.1/thp_top.lef"
+built = "build/thp_top_eco/views/thp_top.lef"
+
+[[rebuilt]]
+committed = "models/release_1.1/thp_top_slow.lib"
+built = "build/thp_top_eco/views/thp_top_slow.lib"
+
+[[rebuilt]]
+committed = "models/release_1.1/thp_top_fast.lib"
+built = "build/thp_top_eco/views/thp_top_fast.lib"

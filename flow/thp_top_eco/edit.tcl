@@ -123,12 +123,12 @@ set first_stage [find_inst u_enable_sync.first_stage\$_DFF_P_]
 
 # CLOCKS
 # Each new flop joins a leaf net of its own clock's ungated tree, the one with
-# room nearest its clock's anchor, and is then placed near it. A leaf takes at
-# most eight sinks, the fanout limit of the kit's Liberty, and its buffer
-# (sg13g2_buf_16) drives a short net, so one more sink keeps within the clock
-# slew limit. Gated leaves are not used, since the gate enables other
-# registers. Where no leaf has room, a new leaf buffer like the nearest one
-# hangs on the same tap.
+# room nearest its clock's anchor, and is then placed among that leaf's sinks.
+# A leaf takes at most eight sinks, the fanout limit of the kit's Liberty, and
+# its buffer (sg13g2_buf_16) drives a short net, so one more sink nearby keeps
+# within the clock slew limit. Gated leaves are not used, since the gate
+# enables other registers. Where no leaf has room, a new leaf buffer like the
+# nearest one hangs on the same tap.
 proc clock_source {net} {
   while {1} {
     foreach term [$net getBTerms] {
@@ -179,7 +179,7 @@ dict for {name entry} $new_cells {
 # PLACEMENT OF THE NEW CELLS
 # Each new cell goes to the mean place of what it connects to, start cells
 # and ports fixed and new cells as they move, over a few passes. Resets and
-# their trees pull no cell. A register is drawn to its clock leaf too.
+# their trees pull no cell. A register on a new leaf is drawn to it too.
 proc fixed_point {reference} {
   global top
   switch [lindex $reference 0] {
@@ -212,17 +212,84 @@ dict for {name entry} $new_cells {
   }
   dict set pulls $name $points
 }
+
+# A register on a leaf of the release tree is held at the middle of that
+# leaf's own pins. Drawn towards its data instead, it lengthens the leaf wire
+# that every sink of the leaf shares, and the line enable's flops, 300 to
+# 550 um out, took their leaves past the clock slew limit.
+set held {}
+dict for {name entry} $new_cells {
+  lassign $entry inst pins clock
+  if {$clock eq ""} continue
+  set leaf [[$inst findITerm CLK] getNet]
+  if {[net_driver $leaf] in $new_leaves} continue
+  set points {}
+  foreach term [$leaf getITerms] {
+    if {[dict exists $start_cells [[$term getInst] getName]]} {
+      lappend points [center [$term getInst]]
+    }
+  }
+  place_at $inst [mean_point $points]
+  dict set held $name 1
+}
+
+# A new gate belongs to the clock of the new registers that its output
+# reaches through other new gates, where they all have the same one.
+proc load_clocks {inst} {
+  global domains
+  set clocks {}
+  set todo [list $inst]
+  set seen [dict create [$inst getName] 1]
+  while {[llength $todo] > 0} {
+    set todo [lassign $todo cell]
+    foreach term [$cell getITerms] {
+      if {![$term isOutputSignal] || [set net [$term getNet]] eq "NULL"} continue
+      foreach load [$net getITerms] {
+        set name [[$load getInst] getName]
+        if {![$load isInputSignal] || [dict exists $seen $name]} continue
+        dict set seen $name 1
+        if {![dict exists $domains $name]} {
+          lappend clocks start
+        } elseif {[dict get $domains $name] ne ""} {
+          lappend clocks [dict get $domains $name]
+        } else {
+          lappend todo [$load getInst]
+        }
+      }
+    }
+  }
+  return [lsort -unique $clocks]
+}
+set domains {}
+dict for {name entry} $new_cells {
+  lassign $entry inst pins clock
+  dict set domains [$inst getName] $clock
+}
+dict for {name entry} $new_cells {
+  lassign $entry inst pins clock
+  if {$clock eq "" && [llength [set clocks [load_clocks $inst]]] == 1 && $clocks ne "start"} {
+    dict set domains [$inst getName] $clocks
+  }
+}
+
+# A new cell is drawn only to cells of its own clock, since a crossing net
+# has a bound of one clk period and no hold check. Drawn across it, the line
+# enable's core gates sat halfway to the APB slave and loaded the request
+# synchronizer with 294 fF of wire.
 for {set pass 0} {$pass < 20} {incr pass} {
   dict for {name entry} $new_cells {
+    if {[dict exists $held $name]} continue
     set inst [lindex $entry 0]
+    set own [dict get $domains [$inst getName]]
     set points [dict get $pulls $name]
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       foreach other [$net getITerms] {
-        if {[$other getInst] ne $inst} {
-          lappend points [center [$other getInst]]
-        }
+        set other_name [[$other getInst] getName]
+        if {[$other getInst] eq $inst || ($own ne "" && [dict exists $domains $other_name]
+            && [dict get $domains $other_name] ni [list "" $own])} continue
+        lappend points [center [$other getInst]]
       }
     }
     if {[llength $points] > 0} {
@@ -459,6 +526,24 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 set_case_analysis 0 [get_ports scan_en]
+
+# The ECO's own nets are repaired again at twice the margin, with the release
+# nets held. A read bit of LINE_ENABLE, 575 um of wire from a nor2_1, came out
+# of routing at 1.2 times its estimate and 2.29 ns of slew at the slow corner,
+# against a limit of 2.51 ns.
+set release_nets {}
+foreach net [$top getNets] {
+  if {![$net isSpecial] && ![$net isDoNotTouch] && [dict exists $nets_before [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend release_nets $net
+  }
+}
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin [expr {2 * $route_repair_margin}] -cap_margin [expr {2 * $route_repair_margin}]
+set_case_analysis 0 [get_ports scan_en]
+foreach net $release_nets {
+  $net setDoNotTouch 0
+}
 restore_overlapping_sizes
 legalize_new_cells
 check_placement

@@ -279,6 +279,26 @@ that far.
      - —
      - 0 (KLayout)
      - 293,447 um2
+   * - Line disable ECO, first layout
+     - eco-1
+     - 0011f1d
+     - ECO final, GDS and hand-off views
+     - +0.502 ns
+     - 0
+     - +0.078 ns
+     - 0 (incremental)
+     - 0 (router); main rules 0 markers
+     - 398,852 um2 top cells
+   * - Line disable ECO, flops beside their leaves
+     - eco-2
+     - 43843aa
+     - ECO final, GDS and hand-off views
+     - +0.514 ns
+     - 0
+     - +0.081 ns
+     - 0 (incremental)
+     - 0 (router)
+     - —
 
 Records:
 
@@ -292,3 +312,4 @@ Records:
 - :doc:`signoff_runs` for tile-so-3 to tile-so-6 and top-so-1 to top-so-3
 - :doc:`trial_synthesis` for the first synthesis of both levels
 - :doc:`release_1.0` for release-1.0
+- :doc:`thp_top_eco` for the line disable ECO, eco-1 and eco-2

@@ -13,6 +13,44 @@ The figures below are those of release 1.0 (run release-1.0, commit
 fd92666), in which both levels ended SIGNOFF PASS. The block meets setup
 (+0.524 ns) and hold (+0.081 ns) at every corner and mode at sign-off.
 
+Line disable (release 1.1)
+--------------------------
+
+Release 1.1 adds a per-line disable, made as an ECO on release 1.0's routed
+top. Tiles, SRAMs, pins, pin order and outline are those of release 1.0, and
+every cell of release 1.0 keeps its place. The interface gives the exact
+behaviour (Dauphin-THP interface, Line enable and Line enable writes).
+
+- ``LINE_ENABLE`` at APB offset 0x010, RW, bits 3:0 one per line in QR order,
+  reset value 0xF. A line whose bit is 0 gets output 0 and feeds no other line.
+  With all bits set the block precodes exactly as release 1.0.
+- A write holds ``apb_pready`` low until the core has taken the value: four
+  wait states with the handshake idle, six for the second of two writes back to
+  back, and at most twelve behind a resend after a reset. Every tone accepted
+  after the access completes uses the new mask.
+- After either reset alone the block resends ``LINE_ENABLE`` to the core on its
+  own and holds ``in_ready`` low until the core has it. ``in_ready`` then rises
+  no later than the 21st ``clk`` edge after the reset ends (three in release
+  1.0), if ``CTRL.ENABLE`` is set. The minimum reset lengths stay at 200 ns.
+- A ``LINE_ENABLE`` write while the core is in reset completes at once with
+  ``apb_pslverr``. The register takes the value, and the core receives it when
+  it leaves reset.
+
+To take a line out of precoding, software writes ``LINE_ENABLE`` with that
+line's bit clear. No coefficient word needs to change, and the change takes
+effect for every tone accepted after the write completes.
+
+The ECO's figures come from working runs on its layout (run eco-2, commit
+43843aa), not from a release run. Setup is +0.514 ns and hold +0.081 ns at
+sign-off (release 1.0: +0.524 and +0.081 ns), and flat across both levels
++0.492 and +0.081 ns. The clock trunk's ruled nets are routed again by the ECO,
+so insertion and skew were measured again: 3.184 ns to the worst ``clk`` flop
+with 0.480 ns of skew over 10,842 flops, and 1.728 ns on ``pclk``. The ECO adds
+415 cells, about 2% of the top's own, and its idle and full-load power have not
+been measured yet. The hand-off set of release 1.1 is built by ``make eco`` in
+``build/thp_top_eco/handoff/``, and its LEF and slow and fast Liberty are kept
+in ``models/release_1.1/``.
+
 Hand-off set
 ------------
 
@@ -343,7 +381,9 @@ Software loads every coefficient word before it enables the tone input.
 1. After power-up, wait until ``STATUS.CORE_RESET`` reads 0.
 2. For each tone, write ``COEF_TONE`` and the eight ``COEF_WDATA`` registers,
    then write 1 to ``COEF_CMD``. The bus is held until the word is written.
-3. Set ``CTRL.ENABLE``. The tone input is ready within three ``clk`` cycles.
+3. Set ``CTRL.ENABLE``. The tone input is ready within three ``clk`` cycles
+   once the line enables are in step, which in release 1.1 they are from the
+   ninth ``pclk`` edge after the later reset ends.
 
 A word can be read back by writing ``COEF_TONE`` and then 2 to ``COEF_CMD``,
 after which ``COEF_RDATA`` holds it.
@@ -359,7 +399,9 @@ with either its old or its new value, whole. Software reads the word back, or
 simply writes it again, once ``STATUS.CORE_RESET`` reads 0. An aborted read
 leaves ``COEF_RDATA`` unchanged.
 
-After an APB reset, ``CTRL.ENABLE`` is clear and must be set again. ``COEF_TONE``
+After an APB reset, ``CTRL.ENABLE`` is clear and must be set again, and in
+release 1.1 ``LINE_ENABLE`` is back at 0xF and must be written again if a line
+was disabled. ``COEF_TONE``
 and ``COEF_WDATA`` keep their contents, and the SRAM words are unchanged.
 
 Open weaknesses

@@ -114,6 +114,16 @@ diodes that the route step adds. The worst setup and hold paths are release
 path through a masking gate had +2.33 ns of setup at the edit step's estimate,
 and hold on the new paths is at least +0.18 ns at the fast corner.
 
+The kit's extra DRC rules
+-------------------------
+
+The release run leaves the kit's extra rules out, as the command does above
+10,000 cells. They ran once on the GDS of eco-2 in a working run with a copy of
+the configuration that keeps them (``--only drc``, three threads): 862 rules
+against 590 for the main rules alone, 0 markers in each of the nine rule
+groups, in 71 minutes. Nothing needed fixing. The excerpt is in
+``runs/excerpts/eco-extra-drc.txt``.
+
 Not run or open
 ---------------
 

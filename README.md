@@ -10,6 +10,51 @@ its own 50 MHz clock. The top level is `thp_top`.
 
 ![Routed top level: SRAMs in the west block, six tiles in the east block, the spine between the rows, TopMetal straps over all](runs/thp_top_route.png)
 
+## Release 1.1 (line disable): built, not yet released
+
+Release 1.1 adds `LINE_ENABLE` (APB offset 0x010), a per-line disable with its
+own handshake to the core, made as an ECO on release 1.0's routed top. Tiles,
+SRAMs, pins, pin order and outline are release 1.0's, and every cell of release
+1.0 keeps its place. The RTL, model, bench, specification and interface changes
+are `eco/line_disable.patch`, which `make eco-source` applies to a copy;
+`make eco` then edits, routes, repairs and finishes the released database
+(`runs/thp_top_eco.rst`). Its sign-off configuration is
+`signoff/thp_top_eco.toml` (`thp_top-eco1`), with the locked limits of
+`thp_top`, a `[frozen]` table against the released top and bounds on cells
+added and nets routed again.
+
+Release 1.1 is not signed off: the release run (`make signoff RELEASE=1` from
+a fresh clone) has not been made yet, and release 1.0 stays the signed-off
+release. The figures of the ECO come from working runs, listed in the second
+table below.
+
+![Line disable ECO: the cells it added in red, the APB side at the west end of the spine and the masking gates in the dispatch array](runs/thp_top_eco.png)
+
+| Target (specification) | Limit | Measured on the ECO layout | Run, commit |
+| --- | --- | --- | --- |
+| Results against the reference model, with masks | bit-exact | bench 12 of 12 runs pass (16 of 16 items), including every one of the 16 masks, a mask change in mid-traffic and each reset in every cycle of the handshake | eco-bench (`signoff --only design,bench`), 43843aa |
+| Latency and symbol | at most 25 and 2048 cycles | 18 and 2048 cycles | eco-bench, 43843aa |
+| Top setup, slow corner | slack at least 0 | +0.514 ns, every corner and mode | eco-2 working sign-off, 43843aa |
+| Top hold, fast corner | slack at least 0 | +0.081 ns, every corner and mode | eco-2 working sign-off, 43843aa |
+| Flat setup and hold across both levels | slack at least 0 | setup +0.492 ns (func, slow), hold +0.081 ns (fast) | own flat timing on eco-2, 43843aa |
+| Clock insertion, pin to any flop | at most 4.6 ns | 3.184 ns flat, skew 0.480 ns over 10,842 flops; `pclk` 1.728 ns | own flat timing on eco-2, 43843aa |
+| Clock slew | 150 ps at the typical corner | 71 ps worst | eco-2 working sign-off, 43843aa |
+| Slew, capacitance, fanout | no violation | 0 | eco-2 working sign-off, 43843aa |
+| Start cells moved, removed, resized | 0 | 0, 0, 0; outline, pins, pin order and clock tree kept (24 listed additions) | eco-2 working sign-off (`frozen`), 43843aa |
+| Cells added (ECO target) | at most 450 | 415 (240 masking gates, 112 copied cells, 2 leaf buffers, mask trees and repair) | eco-2 working sign-off, 43843aa |
+| Nets routed again (ECO target) | at most 1,250 | 985, the 125 ruled clock nets among them | eco-2 working sign-off, 43843aa |
+| Equivalence with the changed RTL | proved | equiv and rtl pass (6 of 6 each) | eco-2 working sign-off, 43843aa |
+| Routing, DRC (main rules), LVS | no violation | 0 router and antenna violations, 0 markers, LVS 11 of 11 | eco-2 working sign-off, 43843aa |
+| Kit's extra DRC rules (left out at a release above 10,000 cells) | no violation | 0 markers over 862 rules; density not checked | working `--only drc` run on eco-2, 43843aa |
+| Top utilization | 52% | 52.8% final (398,825 um2 of cells); floorplan targets 42 of 42 | own check on eco-2, 43843aa |
+| TopMetal2 spacing (TM2.bR) | no violation | 0 of 95 polygons | own check on eco-2, 43843aa |
+| Scan chains | every chain | 9 of 9 chains, 11,428 flops | own scan shift on eco-2, 43843aa |
+| Static IR drop, top share | 1.0% | 0.106% | eco-1 working sign-off, 0011f1d |
+| Mutants, own bench | 85% of 30, 70% of 20 in control | 96.7% and 95.0% | working run on the changed copy |
+| Coverage | 90% of lines and branches | 100% and 99.4% | working run on the changed copy |
+| Idle power | at most 15% of workload | not measured: the gate-level build of the new bench stops Verilator 5.046 (open) | — |
+| Sign-off | SIGNOFF PASS | release run not made; working runs listed in `runs/thp_top_eco.rst` | — |
+
 ## Release 1.0
 
 Release 1.0 is commit fd92666. One `make signoff RELEASE=1` from a fresh
@@ -106,15 +151,18 @@ scripts' platform files in `$FLOW_HOME` (read at run time, never copied).
 It runs the model's unit tests, checks that the generated cases are current,
 runs `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 the four-state check, the tile through global placement with `signoff run
---early` and the floorplan target check, and the top's synthesis with `signoff
-run --early` on its netlist. It ends with a line `N passed, N failed`.
+--early` and the floorplan target check, the top's synthesis with `signoff
+run --early` on its netlist, and for release 1.1 `make eco-source` with
+`signoff run signoff/thp_top_eco.toml --only lock,design,bench` on the patched
+copy. It ends with a line `N passed, N failed`.
 
 ## Building
 
     make final gds views BLOCK=thp_tile    # 4 threads, 18 minutes here from RTL
     make final gds handoff BLOCK=thp_top   # 8 threads, 36 minutes here from RTL
     make flat-timing                        # both levels' final netlists and SPEFs
-    make signoff RELEASE=1                  # all of the above, signoff --release at both levels, own checks
+    make eco-source eco-synth eco           # release 1.1: patched copy, its synthesis, the ECO on the 1.0 top, 11 minutes
+    make signoff RELEASE=1                  # tile, 1.0 top and ECO, signoff --release on the tile and the ECO, own checks
     make models BLOCK=thp_top               # copies the top's built LEF and Liberty into models/
 
 Each stage writes `build/BLOCK/N_stage.odb` and is redone only when the

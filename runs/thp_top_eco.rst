@@ -114,6 +114,22 @@ diodes that the route step adds. The worst setup and hold paths are release
 path through a masking gate had +2.33 ns of setup at the edit step's estimate,
 and hold on the new paths is at least +0.18 ns at the fast corner.
 
+Working sign-off
+----------------
+
+Run eco-so-1 is ``signoff run signoff/thp_top_eco.toml --record -j 9`` in full
+on eco-2, started at commit 43843aa. The patched copy was written again from
+commit f6c3970's patch while it ran, which changed only the bench's model of a
+resend's payload and the documents, so the checks that built the bench late in
+the run used that bench. 32 checks passed and none failed: lock, rebuilt, size,
+design, structure, crossings, frozen, placement, antenna, equiv, routing,
+parasitics, electrical, slack, corners, lvs, rtl, bench, constrained, clocks,
+exceptions, sdc, grid, drc, coverage, macros, mutants, gatesim (24 of 24),
+power, ir, levels and goals. The fault check (six planted faults, each a new
+bench build of about 30 minutes) and the record had not finished when the
+session ended, so the run has no verdict and ``runs/signoff.csv`` has no row for
+``thp_top-eco1`` yet.
+
 The kit's extra DRC rules
 -------------------------
 

@@ -53,7 +53,7 @@ table below.
 | Mutants, own bench | 85% of 30, 70% of 20 in control | 96.7% and 95.0% | working run on the changed copy |
 | Coverage | 90% of lines and branches | 100% and 99.4% | working run on the changed copy |
 | Idle power | at most 15% of workload | not measured: the gate-level build of the new bench stops Verilator 5.046 (open) | — |
-| Sign-off | SIGNOFF PASS | release run not made; working runs listed in `runs/thp_top_eco.rst` | — |
+| Sign-off | SIGNOFF PASS | release run not made. Working full run eco-so-1 on eco-2: 32 checks passed and none failed (lock to goals, with equiv, rtl, crossings, frozen, bench, gatesim 24 of 24, coverage, mutants, power, ir, drc, lvs); faults and record had not finished when the session ended, so it has no verdict | eco-so-1, 43843aa |
 
 ## Release 1.0
 

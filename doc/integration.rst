@@ -46,8 +46,9 @@ sign-off (release 1.0: +0.524 and +0.081 ns), and flat across both levels
 +0.492 and +0.081 ns. The clock trunk's ruled nets are routed again by the ECO,
 so insertion and skew were measured again: 3.184 ns to the worst ``clk`` flop
 with 0.480 ns of skew over 10,842 flops, and 1.728 ns on ``pclk``. The ECO adds
-415 cells, about 2% of the top's own, and its idle and full-load power have not
-been measured yet. The hand-off set of release 1.1 is built by ``make eco`` in
+415 cells, about 2% of the top's own. The standard cells of both levels draw
+181.00 mW under the workload and 2.40 mW idle at the typical corner (1.33%),
+against 180.31 and 2.31 mW in release 1.0. The hand-off set of release 1.1 is built by ``make eco`` in
 ``build/thp_top_eco/handoff/``, and its LEF and slow and fast Liberty are kept
 in ``models/release_1.1/``.
 

@@ -152,11 +152,22 @@ read -r dut_from dut_to bench_lines < <(awk '/^[ \t]*thp_top[ \t]+dut[ \t]*\(/ &
     start && !end && /^[ \t]*\);/ { end = NR } END { print start + 0, end + 0, NR }' "$bench")
 [ "$dut_from" -gt 1 ] && [ "$dut_to" -gt "$dut_from" ] && [ "$dut_to" -lt "$bench_lines" ] \
     || fail "cannot find the lines of the dut instance in $bench"
+
+# Verilator 5.046 places the trace activity flag of a process that begins with
+# a timing control (a fork branch of the release 1.1 bench starts with #(100.0))
+# outside any function, and then stops in V3Localize. The bench signals on the
+# dut ports are made public, so they are traced at every dump and no bench
+# process needs that flag.
+port_signals=$(sed -n "${dut_from},${dut_to}p" "$bench" | grep -o '([[:space:]]*[A-Za-z_][A-Za-z0-9_]*[[:space:]]*)' \
+    | tr -d '() \t') || fail "no bench signal is connected to the dut in $bench"
 {
     echo '`verilator_config'
     echo "tracing_off -file \"*$bench\" -lines 1-$(( dut_from - 1 ))"
     echo "tracing_off -file \"*$bench\" -lines $(( dut_to + 1 ))-$bench_lines"
     echo 'tracing_off -file "*scripts/power/sram_edges.sv"'
+    for signal in $port_signals; do
+        echo "public_flat_rd -module \"thp_tb\" -var \"$signal\""
+    done
 } >"$out/trace.vlt"
 
 verilator "${verilator_flags[@]}" --trace-saif --trace-underscore -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0" \

@@ -52,7 +52,7 @@ table below.
 | Static IR drop, top share | 1.0% | 0.106% | eco-1 working sign-off, 0011f1d |
 | Mutants, own bench | 85% of 30, 70% of 20 in control | 96.7% and 95.0% | working run on the changed copy |
 | Coverage | 90% of lines and branches | 100% and 99.4% | working run on the changed copy |
-| Idle power | at most 15% of workload | not measured: the gate-level build of the new bench stops Verilator 5.046 (open) | — |
+| Idle power | at most 15% of workload | idle 2.40 mW against 181.00 mW under the workload (1.33%), standard cells of both levels at the typical corner (1.37% slow, 1.36% fast) | `scripts/power/idle_power.sh --design eco/thp_top.json` on eco-2, 43843aa |
 | Sign-off | SIGNOFF PASS | release run not made. Working full run eco-so-1 on eco-2: 32 checks passed and none failed (lock to goals, with equiv, rtl, crossings, frozen, bench, gatesim 24 of 24, coverage, mutants, power, ir, drc, lvs); faults and record had not finished when the session ended, so it has no verdict | eco-so-1, 43843aa |
 
 ## Release 1.0

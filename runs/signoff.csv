@@ -34,3 +34,21 @@ thp_top,setup_slack_ns,0.540113
 thp_top,synth_cells,7237
 thp_top,timed_endpoints,17196
 thp_top,wire_length_um,6.46927e+06
+thp_top-eco1,bench_idle_end_ns,1.02807e+06
+thp_top-eco1,bench_latency_cycles,18
+thp_top-eco1,bench_symbol_cycles,2048
+thp_top-eco1,bench_workload_end_ns,1.02407e+06
+thp_top-eco1,bench_workload_start_ns,982470
+thp_top-eco1,cell_area_um2,398825
+thp_top-eco1,core_area_um2,1.05784e+07
+thp_top-eco1,die_area_um2,1.11274e+07
+thp_top-eco1,excepted_endpoints,2636
+thp_top-eco1,exceptions,20
+thp_top-eco1,hold_slack_ns,0.080978
+thp_top-eco1,max_delays_ns,70
+thp_top-eco1,period_ns,10
+thp_top-eco1,power_mw,198.868
+thp_top-eco1,setup_slack_ns,0.514157
+thp_top-eco1,synth_cells,6937
+thp_top-eco1,timed_endpoints,17320
+thp_top-eco1,wire_length_um,6.53525e+06

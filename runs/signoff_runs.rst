@@ -48,6 +48,16 @@ level, most of it in the Verilator builds of the gate-level benches.
      - 4539aef
      - SIGNOFF OPEN, 28 passed
      - equiv and rtl, open on the pending rows whose reasons start 'tool:'
+   * - eco-so-1
+     - ``thp_top-eco1``, eco-2
+     - 43843aa
+     - no verdict by the end of the session
+     - none of the 32 checks that reported; faults and record unfinished
+   * - eco-record
+     - ``thp_top-eco1``, eco-2
+     - c05de23
+     - SIGNOFF PARTIAL (``--only``), 10 passed
+     - none
 
 tile-so-3
 ---------
@@ -194,3 +204,19 @@ Not run
 -------
 
 - The kit's extra DRC rules on the final top layout (top-be-8).
+
+eco-so-1 and eco-record
+-----------------------
+
+Run eco-so-1 is the whole configuration of the line disable ECO on eco-2; what
+it passed is in ``runs/thp_top_eco.rst``. In its fault check each of the five
+bench faults (DR2, DR11, DR12, DR14 and DR15) had failed three bench runs, and
+the clean bench and the TopMetal2 fault had not finished when the session
+ended, so the check gave no verdict and the run wrote no record.
+
+Run eco-record is ``signoff run signoff/thp_top_eco.toml --record --only
+bench,size,placement,routing,power,slack,exceptions,constrained,frozen,goals
+-j 14`` on the same layout, which renews only those checks' figures. All ten
+passed in 33 minutes (bench 16 of 16, power 198.87 mW with each tile at
+21.43 mW, setup +0.514 ns, hold +0.081 ns, goals 7 of 7), and its 18 figures
+are the ``thp_top-eco1`` rows of ``runs/signoff.csv``.

@@ -211,9 +211,8 @@ eco-so-1 and eco-record
 Run eco-so-1 is the whole configuration of the line disable ECO on eco-2; what
 it passed is in ``runs/thp_top_eco.rst``. In its fault check each of the five
 bench faults (DR2, DR11, DR12, DR14 and DR15) had failed between 3 and 12
-bench runs, and
-the clean bench and the TopMetal2 fault had not finished when the session
-ended, so the check gave no verdict and the run wrote no record.
+bench runs, and the clean bench and the TopMetal2 fault had not finished when
+the session ended, so the check gave no verdict and the run wrote no record.
 
 Run eco-record is ``signoff run signoff/thp_top_eco.toml --record --only
 bench,size,placement,routing,power,slack,exceptions,constrained,frozen,goals

@@ -173,6 +173,9 @@ specification. DR14 to DR17 are its findings. Two lesser points were taken up
 as well: start cells that repair resizes stay locked like the rest, and the
 read data of ``LINE_ENABLE`` share the write's address decode.
 
+Every test and run that the rows name ran in the release run of 1.1 (run
+release-1.1), and each passed.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22

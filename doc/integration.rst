@@ -40,15 +40,17 @@ To take a line out of precoding, software writes ``LINE_ENABLE`` with that
 line's bit clear. No coefficient word needs to change, and the change takes
 effect for every tone accepted after the write completes.
 
-The ECO's figures come from working runs on its layout (run eco-2, commit
-43843aa), not from a release run. Setup is +0.514 ns and hold +0.081 ns at
-sign-off (release 1.0: +0.524 and +0.081 ns), and flat across both levels
-+0.492 and +0.081 ns. The clock trunk's ruled nets are routed again by the ECO,
-so insertion and skew were measured again: 3.184 ns to the worst ``clk`` flop
-with 0.480 ns of skew over 10,842 flops, and 1.728 ns on ``pclk``. The ECO adds
+The figures below are from the release run of 1.1 (run release-1.1, commit
+c1607e8), where both sign-off configurations passed. Setup is +0.514 ns and
+hold +0.081 ns at sign-off (release 1.0: +0.524 and +0.081 ns), and flat
+across both levels +0.492 and +0.081 ns. The clock trunk's ruled nets are
+routed again by the ECO, so insertion and skew were measured again: 3.184 ns
+to the worst ``clk`` flop with 0.480 ns of skew over 10,842 flops (release
+1.0: 3.182 and 0.472 ns), and 1.728 ns on ``pclk`` (1.715 ns). The ECO adds
 415 cells, about 2% of the top's own. The standard cells of both levels draw
 181.00 mW under the workload and 2.40 mW idle at the typical corner (1.33%),
-against 180.31 and 2.31 mW in release 1.0. The hand-off set of release 1.1 is built by ``make eco`` in
+against 180.31 and 2.31 mW in release 1.0, and sign-off's power of the top is
+198.87 mW (198.18 mW). The hand-off set of release 1.1 is built by ``make eco`` in
 ``build/thp_top_eco/handoff/``, and its LEF and slow and fast Liberty are kept
 in ``models/release_1.1/``.
 

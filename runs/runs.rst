@@ -299,6 +299,16 @@ that far.
      - 0 (incremental)
      - 0 (router)
      - —
+   * - Release 1.1, tile, 1.0 top and ECO from RTL, signoff --release
+     - release-1.1
+     - c1607e8
+     - SIGNOFF PASS at ``thp_tile`` and ``thp_top-eco1`` (30 and 34 checks), own scripts 9 of 9
+     - +0.514 ns (top), +0.228 ns (tile)
+     - 0
+     - +0.081 ns (top), +0.058 ns (tile)
+     - 0 (incremental)
+     - 0 markers (main rules)
+     - 398,825 um2 top cells, 293,447 um2 tile cells
 
 Records:
 
@@ -312,4 +322,5 @@ Records:
 - :doc:`signoff_runs` for tile-so-3 to tile-so-6 and top-so-1 to top-so-3
 - :doc:`trial_synthesis` for the first synthesis of both levels
 - :doc:`release_1.0` for release-1.0
+- :doc:`release_1.1` for release-1.1
 - :doc:`thp_top_eco` for the line disable ECO, eco-1 and eco-2

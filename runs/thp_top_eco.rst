@@ -114,6 +114,14 @@ diodes that the route step adds. The worst setup and hold paths are release
 path through a masking gate had +2.33 ns of setup at the edit step's estimate,
 and hold on the new paths is at least +0.18 ns at the fast corner.
 
+Release run
+-----------
+
+The release run of 1.1 (run release-1.1, commit c1607e8, ``runs/release_1.1.rst``)
+rebuilt eco-2's layout from a fresh clone with the same figures and ended
+SIGNOFF PASS at ``thp_top-eco1`` with 34 checks passed, the fault check (6 of
+6) and the record among them.
+
 Working sign-off
 ----------------
 

@@ -10,50 +10,62 @@ its own 50 MHz clock. The top level is `thp_top`.
 
 ![Routed top level: SRAMs in the west block, six tiles in the east block, the spine between the rows, TopMetal straps over all](runs/thp_top_route.png)
 
-## Release 1.1 (line disable): built, not yet released
+## Release 1.1 (line disable)
 
-Release 1.1 adds `LINE_ENABLE` (APB offset 0x010), a per-line disable with its
-own handshake to the core, made as an ECO on release 1.0's routed top. Tiles,
-SRAMs, pins, pin order and outline are release 1.0's, and every cell of release
-1.0 keeps its place. The RTL, model, bench, specification and interface changes
-are `eco/line_disable.patch`, which `make eco-source` applies to a copy;
-`make eco` then edits, routes, repairs and finishes the released database
-(`runs/thp_top_eco.rst`). Its sign-off configuration is
-`signoff/thp_top_eco.toml` (`thp_top-eco1`), with the locked limits of
-`thp_top`, a `[frozen]` table against the released top and bounds on cells
-added and nets routed again.
+Release 1.1 is commit c1607e8. It adds `LINE_ENABLE` (APB offset 0x010), a
+per-line disable with its own handshake to the core, made as an ECO on release
+1.0's routed top. Tiles, SRAMs, pins, pin order and outline are release 1.0's,
+and every cell of release 1.0 keeps its place. The RTL, model, bench,
+specification and interface changes are `eco/line_disable.patch`, which
+`make eco-source` applies to a copy; `make eco` then edits, routes, repairs
+and finishes the released database (`runs/thp_top_eco.rst`). Its sign-off
+configuration is `signoff/thp_top_eco.toml` (`thp_top-eco1`), with the locked
+limits of `thp_top`, a `[frozen]` table against the released top and bounds
+on cells added and nets routed again. `make` alone still builds release 1.0.
 
-Release 1.1 is not signed off: the release run (`make signoff RELEASE=1` from
-a fresh clone) has not been made yet, and release 1.0 stays the signed-off
-release. The figures of the ECO come from working runs, listed in the second
-table below.
+One `make signoff RELEASE=1` from a fresh clone, with `build/` a link to an
+empty folder and the locked limits beside the clone, built the tile, release
+1.0's top and the ECO, ran `signoff run --release` on the tile and on the
+ECO's configuration and then the project's own checks (run release-1.1,
+`runs/release_1.1.rst`). Both ended SIGNOFF PASS: `thp_tile` with 30 checks
+passed and `thp_top-eco1` with 34, the lock compared and passed at each, with
+`signoff/pending` empty, and all nine steps of the run passed, the own scripts
+among them. The run took 224 minutes. Every figure in the table below comes
+from that run unless the row names another.
 
 ![Line disable ECO: the cells it added in red, the APB side at the west end of the spine and the masking gates in the dispatch array](runs/thp_top_eco.png)
 
-| Target (specification) | Limit | Measured on the ECO layout | Run, commit |
+| Target (specification) | Limit | Measured, release 1.1 | Run, commit |
 | --- | --- | --- | --- |
-| Results against the reference model, with masks | bit-exact | bench 12 of 12 runs pass (16 of 16 items), including every one of the 16 masks, a mask change in mid-traffic and each reset in every cycle of the handshake | eco-bench (`signoff --only design,bench`), 43843aa |
-| Latency and symbol | at most 25 and 2048 cycles | 18 and 2048 cycles | eco-bench, 43843aa |
-| Top setup, slow corner | slack at least 0 | +0.514 ns, every corner and mode | eco-2 working sign-off, 43843aa |
-| Top hold, fast corner | slack at least 0 | +0.081 ns, every corner and mode | eco-2 working sign-off, 43843aa |
-| Flat setup and hold across both levels | slack at least 0 | setup +0.492 ns (func, slow), hold +0.081 ns (fast) | own flat timing on eco-2, 43843aa |
-| Clock insertion, pin to any flop | at most 4.6 ns | 3.184 ns flat, skew 0.480 ns over 10,842 flops; `pclk` 1.728 ns | own flat timing on eco-2, 43843aa |
-| Clock slew | 150 ps at the typical corner | 71 ps worst | eco-2 working sign-off, 43843aa |
-| Slew, capacitance, fanout | no violation | 0 | eco-2 working sign-off, 43843aa |
-| Start cells moved, removed, resized | 0 | 0, 0, 0; outline, pins, pin order and clock tree kept (24 listed additions) | eco-2 working sign-off (`frozen`), 43843aa |
-| Cells added (ECO target) | at most 450 | 415 (240 masking gates, 112 copied cells, 2 leaf buffers, mask trees and repair) | eco-2 working sign-off, 43843aa |
-| Nets routed again (ECO target) | at most 1,250 | 985, the 125 ruled clock nets among them | eco-2 working sign-off, 43843aa |
-| Equivalence with the changed RTL | proved | equiv and rtl pass (6 of 6 each) | eco-2 working sign-off, 43843aa |
-| Routing, DRC (main rules), LVS | no violation | 0 router and antenna violations, 0 markers, LVS 11 of 11 | eco-2 working sign-off, 43843aa |
-| Kit's extra DRC rules (left out at a release above 10,000 cells) | no violation | 0 markers over 862 rules; density not checked | working `--only drc` run on eco-2, 43843aa |
-| Top utilization | 52% | 52.8% final (398,825 um2 of cells); floorplan targets 42 of 42 | own check on eco-2, 43843aa |
-| TopMetal2 spacing (TM2.bR) | no violation | 0 of 95 polygons | own check on eco-2, 43843aa |
-| Scan chains | every chain | 9 of 9 chains, 11,428 flops | own scan shift on eco-2, 43843aa |
-| Static IR drop, top share | 1.0% | 0.106% | eco-1 working sign-off, 0011f1d |
-| Mutants, own bench | 85% of 30, 70% of 20 in control | 96.7% and 95.0% | working run on the changed copy |
-| Coverage | 90% of lines and branches | 100% and 99.4% | working run on the changed copy |
-| Idle power | at most 15% of workload | idle 2.40 mW against 181.00 mW under the workload (1.33%), standard cells of both levels at the typical corner (1.37% slow, 1.36% fast) | `scripts/power/idle_power.sh --design eco/thp_top.json` on eco-2, 43843aa |
-| Sign-off | SIGNOFF PASS | release run not made. Working full run eco-so-1 on eco-2: 32 checks passed and none failed (lock to goals, with equiv, rtl, crossings, frozen, bench, gatesim 24 of 24, coverage, mutants, power, ir, drc, lvs); faults and record had not finished when the session ended, so it has no verdict | eco-so-1, 43843aa |
+| Results against the reference model, with masks | bit-exact | every bench run passes (top 16 of 16 items, including every one of the 16 masks, a mask change in mid-traffic and each reset in every cycle of the handshake and of a resend; tile 13 of 13) and every gate-level run (top 24 of 24, tile 20 of 20) | release-1.1, c1607e8 |
+| Symbol of 2048 tones, latency | at most 2048 and 25 cycles | 2048 and 18 cycles at both levels; 18 cycles on the final netlists of both levels together | release-1.1, c1607e8 |
+| Tile cells | 32,000 (16,000 planned) | 20,996 at synthesis, 22,086 placed and routed (release 1.0's tile) | release-1.1, c1607e8 |
+| Top's own cells | 20,000 (10,000 planned) | 6,937 at synthesis of the patched copy (7,237 for release 1.0's RTL, which ABC maps with fewer muxes), 21,625 placed and routed (release 1.0's 21,177, 415 added, 33 antenna diodes) | release-1.1, c1607e8 |
+| Whole block, placed cells | about 106,000 (plan) | 6 x 22,086 + 21,625 = 154,141 | release-1.1, c1607e8 |
+| Tile setup and hold | slack at least 0 | +0.228 ns (slow) and +0.058 ns (fast), every corner and mode | release-1.1, c1607e8 |
+| Top setup, slow corner | slack at least 0 | +0.514 ns, every corner and mode | release-1.1, c1607e8 |
+| Top hold, fast corner | slack at least 0 | +0.081 ns, every corner and mode | release-1.1, c1607e8 |
+| Flat setup and hold across both levels | slack at least 0 | setup +0.492 ns (func, slow), hold +0.081 ns (fast), dispatch hop +4.794 ns setup (slow) and +0.397 ns hold (fast) | own flat timing in release-1.1, c1607e8 |
+| Core reset recovery and removal at the SRAM control registers (DR10) | slack at least 0 | recovery +5.846 ns (slow), removal +1.127 ns (fast) | own flat timing in release-1.1, c1607e8 |
+| Clock insertion, pin to any flop | at most 4.6 ns | 3.184 ns flat, skew 0.480 ns over 10,842 flops; `pclk` 1.728 ns | own flat timing in release-1.1, c1607e8 |
+| Clock slew | 150 ps at the typical corner | 71 ps worst (tile 57 ps) | release-1.1, c1607e8 |
+| Slew, capacitance, fanout | no violation | 0 at both levels | release-1.1, c1607e8 |
+| Start cells moved, removed, resized | 0 | 0, 0, 0; outline, pins, pin order and clock tree kept (24 listed additions: the 22 new flops and 2 `pclk` leaf buffers) | release-1.1 (`frozen`), c1607e8 |
+| Cells added (ECO target) | at most 450 | 415 (240 masking gates, 112 copied cells, 2 leaf buffers, mask trees and repair) | release-1.1, c1607e8 |
+| Nets routed again (ECO target) | at most 1,250 | 985, the 125 ruled clock nets among them | release-1.1, c1607e8 |
+| Equivalence with the changed RTL | proved | equiv 6 of 6, rtl 6 of 6 | release-1.1, c1607e8 |
+| Routing, DRC (main rules), LVS | no violation | 0 router and antenna violations, main rules 0 markers at both levels, LVS 11 of 11 (tile 8 of 8) | release-1.1, c1607e8 |
+| Kit's extra DRC rules (left out at a release above 10,000 cells) | no violation | 0 markers over 862 rules on the ECO's GDS; density not checked | working `--only drc` run on eco-2, 43843aa |
+| Utilization | tile 58%, top 52% | tile 58.1% placed (15 of 15 targets), top 52.8% final (42 of 42 targets) | own check in release-1.1, c1607e8 |
+| TopMetal2 spacing (TM2.bR) | no violation | 0 of 95 polygons | own check in release-1.1, c1607e8 |
+| Scan chains, shift simulation on the final netlists | every chain | tile 4 of 4 (1,470 flops), top 9 of 9 (11,428 flops) | own scan shift in release-1.1, c1607e8 |
+| Static IR drop | 3% in all (2.0% tile, 1.0% top) | tile 0.1145%, top 0.1087%, sum 0.2232% on VDD (VSS 0.1978%) | release-1.1, c1607e8 |
+| Idle power | at most 15% of workload | idle 2.40 mW against 181.00 mW under the workload (1.33%), standard cells of both levels at the typical corner (1.37% slow, 1.36% fast) | own idle power in release-1.1, c1607e8 |
+| Power at full load (no limit) | none | sign-off 198.87 mW at the typical corner (each tile at 21.43 mW, SRAMs estimated); standard cells of both levels 181.00 mW (top 52.25 mW, six tiles 128.76 mW) and SRAMs 36.31 mW (estimate); slow 150.36 and 27.13 mW, fast 218.40 and 49.19 mW | release-1.1, c1607e8 |
+| Mutants caught, the design's own bench | 85% of 30, 70% of 20 in control | tile 96.7% and 95.0%, top 96.7% and 95.0% (on the patched copy) | release-1.1, c1607e8 |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.4% | release-1.1, c1607e8 |
+| Faults of this design | each caught | tile 4 of 4, top 6 of 6 (release 1.0's four and DR14, DR15) | release-1.1, c1607e8 |
+| Sign-off | SIGNOFF PASS at both levels | `thp_tile` SIGNOFF PASS (30 checks passed), `thp_top-eco1` SIGNOFF PASS (34 checks passed) | release-1.1, c1607e8 |
 
 ## Release 1.0
 
@@ -84,7 +96,7 @@ failing test; there have been none. The derivation is in the specification
 (Floorplan) and the runs in `runs/thp_tile_freeze.rst` and
 `runs/thp_top_cts.rst`.
 
-## Targets and measured results
+## Release 1.0: targets and measured results
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -182,7 +194,7 @@ project's own checks (floorplan and grid targets, scan shift simulation, flat
 timing with insertion and reset recovery, power at every corner with idle
 ratio and gate-level latency, IR-drop sum, TopMetal2 spacing), the faults of
 this design, the hand-off set with stand-alone SDCs and the committed models,
-CI with coverage, and release 1.0.
+CI with coverage, release 1.0, and release 1.1 with the line disable ECO.
 
 Open: nothing stands in `signoff/pending` or `tb/pending`.
 
@@ -193,10 +205,26 @@ Left out or not run, and weaknesses, with reasons:
   top also sets `[decks] extra_rules = false` for its working runs. On an
   earlier top layout (top-be-4, run top-so-2) five of the six extra decks
   ended with 0 markers and the sixth ran for 80 minutes without finishing;
-  they have not run on the released top. The released tile passed them in
-  tile-so-6.
-- The lock check reads N/A in the release run, because the fresh clone has no
-  locked files beside it; CI and every working run compare them (pass).
+  they have not run on release 1.0's top. On the ECO's GDS of release 1.1
+  they ran once in a working run (862 rules, 0 markers, density not checked).
+  The released tile passed them in tile-so-6.
+- The lock check read N/A in release 1.0's run, whose clone had no locked
+  files beside it; release 1.1's run had them and the lock passed at both
+  configurations.
+- Release 1.1's run starts the ECO's sign-off only when the tile's has ended
+  (35 minutes after the ECO's build), because the ECO's run reads the tile's
+  report part way and the tile's run empties it when it starts.
+- The ECO (`runs/thp_top_eco.rst`): global routing in its session counts only
+  the nets that it routes again, so its overflow of 0 says little, and
+  detailed routing is the check of congestion; the repair rounds of its
+  repair step have never run on a layout, since nothing needed repair; its
+  edit step adds buffers on four nets of the start while it repairs the new
+  nets (`runs/thp_top_eco.rst`); and its final
+  step repeats parts of the frozen `flow/thp_top/final.tcl` and
+  `scan_stitch.tcl`, which cannot be factored without changing release 1.0.
+- `scripts/power/idle_power.sh` makes the bench's `dut` port signals public
+  for Verilator 5.046, whose tracing pass otherwise stops on the release 1.1
+  gate-level bench; the workaround depends on the bench's structure.
 - DR11: the planted fault is caught only because the flag's timing moves by
   two edges. The hazard itself, an asynchronous flag sampled differently by
   two flops, is seen by no check (design review, DR11).

@@ -135,8 +135,9 @@ parasitics, electrical, slack, corners, lvs, rtl, bench, constrained, clocks,
 exceptions, sdc, grid, drc, coverage, macros, mutants, gatesim (24 of 24),
 power, ir, levels and goals. The fault check (six planted faults, each a new
 bench build of about 30 minutes) and the record had not finished when the
-session ended, so the run has no verdict and ``runs/signoff.csv`` has no row for
-``thp_top-eco1`` yet.
+session ended, so the run has no verdict. The rows of ``thp_top-eco1`` in
+``runs/signoff.csv`` come from a later ``--record --only`` run of the checks
+that give the figures (run eco-record, ``runs/signoff_runs.rst``).
 
 The kit's extra DRC rules
 -------------------------

@@ -33,6 +33,8 @@
       "rtl/thp_input_stage.sv",
       "rtl/thp_dispatch.sv",
       "rtl/thp_collector.sv",
+      "rtl/thp_line_mask.sv",
+      "rtl/thp_line_enable.sv",
       "rtl/thp_apb_slave.sv",
       "rtl/thp_top.sv",
       "tb/thp_tb.sv"

@@ -14,6 +14,8 @@
     "rtl/thp_input_stage.sv",
     "rtl/thp_dispatch.sv",
     "rtl/thp_collector.sv",
+    "rtl/thp_line_mask.sv",
+    "rtl/thp_line_enable.sv",
     "rtl/thp_apb_slave.sv",
     "rtl/thp_top.sv"
   ],
@@ -63,7 +65,9 @@
       "+test=reset_apb +seed=7",
       "+test=reset_apb +seed=8",
       "+test=reset_random +seed=9",
-      "+test=reset_random +seed=10"
+      "+test=reset_random +seed=10",
+      "+test=line_enable +seed=11",
+      "+test=line_reset +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

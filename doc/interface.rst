@@ -46,8 +46,9 @@ Ports
      - out
      - 1
      - ``clk``
-     - Registered. High when the core is out of reset and ``CTRL.ENABLE`` is
-       set. Cleared asynchronously when ``rst_n`` falls
+     - Registered. High when the core is out of reset, ``CTRL.ENABLE`` is
+       set and the core holds the value of ``LINE_ENABLE`` (see Resets).
+       Cleared asynchronously when ``rst_n`` falls
    * - ``in_tone``
      - in
      - 11
@@ -190,6 +191,21 @@ Coefficient word
 Each 24-bit coefficient holds I in ``[11:0]`` and Q in ``[23:12]``, 12-bit two's
 complement Q1.10. A width field w wraps its line to w+1 bits.
 
+Line enable
+-----------
+
+Each tone is precoded with one 4-bit line mask m, the core's copy of
+``LINE_ENABLE``. Where bit j of m is 0, the tone is computed as if its
+coefficient word held g_j = 0 and b_kj = 0 for every k > j. The output of line j
+is then exactly 0, and line j feeds nothing to the later lines. The width
+fields are not masked. Every other line is bit-exact with the reference model
+run with the same mask. With m = 0xF every tone is precoded exactly as without
+the mask.
+
+The mask is applied whole at the dispatch stage, three edges after the tone is
+accepted. A tone accepted at edge n uses the mask that the core holds just
+before edge n+3.
+
 APB registers
 -------------
 
@@ -231,6 +247,12 @@ until software first writes them.
      -
      - Write 1 to write ``COEF_WDATA`` to the tone's word, or 2 to read the
        word into ``COEF_RDATA``. Reads as 0
+   * - 0x010
+     - ``LINE_ENABLE``
+     - RW
+     - 0xF
+     - Bits 3:0, one per line in QR order. A line whose bit is 0 is not
+       precoded and feeds no other line. Bits 31:4 read 0
    * - 0x020 + 4i
      - ``COEF_WDATA`` i (i = 0..7)
      - RW
@@ -243,8 +265,8 @@ until software first writes them.
      - Word bits ``[32i+31:32i]`` of the last completed read command
 
 A register write takes effect, and read data are registered, at the ``pclk``
-edge that ends the setup phase. Accesses to every register but ``COEF_CMD``
-complete without wait states. Writes to ``STATUS`` and ``COEF_RDATA`` are
+edge that ends the setup phase. Accesses to every register but ``COEF_CMD`` and
+writes to ``LINE_ENABLE`` complete without wait states. Writes to ``STATUS`` and ``COEF_RDATA`` are
 ignored. ``apb_pready`` and ``apb_pslverr`` are high only in the last cycle of
 an access phase and low at every other time.
 
@@ -270,8 +292,58 @@ since the reset clears the acknowledge, ``STATUS.BUSY`` can then clear from
 the next ``pclk`` edge on.
 
 A change of ``CTRL.ENABLE`` reaches ``in_ready`` within three ``clk`` edges of
-the ``pclk`` edge that writes it. Tones already accepted complete normally when
-``ENABLE`` is cleared.
+the ``pclk`` edge that writes it, while the line enables are in step (see
+Resets). Tones already accepted complete normally when ``ENABLE`` is cleared.
+
+Line enable writes
+------------------
+
+A write to ``LINE_ENABLE`` is carried to the core by a request/acknowledge
+handshake of its own, with the 4-bit value held stable while the request is
+high. It follows the rules of the coefficient commands: the core copies the
+value in the first cycle in which its synchronized request reads 1, and the APB
+side raises no new request until its synchronized acknowledge reads 0. It never
+waits for an SRAM bank, and it shares nothing with ``COEF_CMD``.
+
+A write holds ``apb_pready`` low until the core has taken the value. Let P0 be
+the ``pclk`` edge that ends its setup phase. The counts below are for the
+nominal clock periods (20 and 10 ns). Since the clocks are asynchronous, a
+``clk`` edge that falls just after a ``pclk`` edge can save one wait state when
+the ratio drifts. With the handshake idle:
+
+- At P0 the register takes the new value and the request rises.
+- The core mask takes the value at the third ``clk`` edge after P0, and its
+  acknowledge rises at the same edge.
+- ``apb_pready`` rises at P4 and the access completes with OKAY at P5, after
+  exactly four wait states.
+
+Every tone dispatched after the access completes, and so every tone accepted at
+or after the ``clk`` edge that follows P5, uses the new mask. Tones accepted
+before that use the old mask or the new one, each whole.
+
+A write that finds the handshake busy waits with ``apb_pready`` low. The
+register takes the value, and the write raises its own request, at the first
+``pclk`` edge at which no request is high, the synchronized acknowledge reads 0
+and no resend is due. Two writes back to back therefore take six wait states
+for the second. With one resend in flight (see Resets), a resend raised at P0
+keeps the write waiting until its own request rises at P8, and the access
+completes at P13, after twelve wait states. A write whose setup phase ends in
+the window after ``presetn`` in which ``STATUS.CORE_RESET`` reads its reset
+value also waits for that window to close and for the resend of 0xF, so it
+takes up to 16 wait states, the worst case. A write never completes on the
+acknowledge of a resend.
+
+If the core is in reset when a write starts, or enters reset before the write
+completes, the access completes at once with ``apb_pslverr`` high, as a
+coefficient command does. ``LINE_ENABLE`` still takes the new value, and the
+core receives it by the resend once it leaves reset. ``LINE_ENABLE`` therefore
+always reads the value of the last write. ``STATUS.ABORTED`` belongs to the
+coefficient commands and is not changed. A write in the window after
+``presetn`` in which ``STATUS.CORE_RESET`` reads its reset value waits with
+``apb_pready`` low, as a command does.
+
+A read of ``LINE_ENABLE`` has no wait states and returns the register, which can
+be ahead of the core's mask while a write is in flight.
 
 Coefficient commands
 --------------------
@@ -317,6 +389,14 @@ Requests that meet
   time.
 - A command while the core is in reset. It completes at once with
   ``apb_pslverr`` and raises no request.
+- ``LINE_ENABLE`` write and coefficient command. Each has its own handshake and
+  APB carries one at a time, so they complete in APB order. The word is read at
+  edge n+1 of a tone and the mask applied at edge n+3, so a tone that reads the
+  bank just after a write was issued and is dispatched just before a mask change
+  uses the new word with the old mask. Every tone accepted after both accesses
+  have completed uses both.
+- ``LINE_ENABLE`` write and tones. The core mask changes all four bits at one
+  edge, and a tone is masked whole at its dispatch edge.
 
 Resets
 ------
@@ -339,8 +419,14 @@ simulation. In silicon one more edge can be taken.
      - ``in_ready`` and ``out_valid`` fall at once. The rest of the core is
        reset from the second ``clk`` edge after ``rst_n`` falls, so that
        SRAM enables and addresses change only at clock edges. Tones in flight
-       are lost. ``in_ready`` rises again no later than the third ``clk``
-       edge after ``rst_n`` rises, if ``CTRL.ENABLE`` is set. A command issued
+       are lost. The core mask returns to 0xF and the line enables fall out of
+       step. Once the APB side sees the core out of reset it resends
+       ``LINE_ENABLE``, and ``in_ready`` rises, if ``CTRL.ENABLE`` is set, at
+       the third ``clk`` edge after the ``pclk`` edge that sees the resend's
+       acknowledge, which is the ninth ``pclk`` edge after ``rst_n`` rises.
+       At the nominal clock periods that is no later than the 21st ``clk``
+       edge after ``rst_n`` rises. A
+       command issued
        to the SRAMs before the reset is written whole, and a command not yet
        issued is dropped. Its APB access completes with ``apb_pslverr``, and the
        word then holds either its old or its new value, whole. Software reads
@@ -357,13 +443,25 @@ simulation. In silicon one more edge can be taken.
        rises, until the core state has been sampled again. A ``COEF_CMD``
        write in that time waits with ``apb_pready`` low and then proceeds as
        usual. ``CTRL.ENABLE`` clears, so ``in_ready`` falls within three
-       ``clk`` edges. Tones already accepted
+       ``clk`` edges. ``LINE_ENABLE`` returns to 0xF and the line enables fall
+       out of step. The APB side resends 0xF at the fifth ``pclk`` edge after
+       ``presetn`` rises and sees its acknowledge at the ninth. ``in_ready``
+       rises at the third ``clk`` edge after the later of that edge and the
+       edge that sets ``CTRL.ENABLE`` again, so no later than the 21st ``clk``
+       edge after ``presetn`` rises if ``ENABLE`` is set by then. A
+       ``LINE_ENABLE`` write that starts before the resend waits for it. Tones already accepted
        complete normally. A command in flight is either carried out whole or
        dropped, and the core discards a copied command that was not yet issued
        once its synchronized request reads 0.
    * - both
      - 200 ns
-     - Both of the above.
+     - Both of the above. The resend starts once both resets have ended.
+
+While the line enables are out of step, ``CTRL.ENABLE`` is held back from the
+core, so after a reset no tone is accepted before the core holds the value that
+``LINE_ENABLE`` held when the resend was raised. A write that then waits behind
+the resend follows the rules of Line enable writes. Tones accepted before
+``presetn`` complete with the mask that the core held when they were accepted.
 
 Each minimum covers the synchronizers and handshakes that its reset must clear.
 After ``rst_n`` falls, the core-in-reset flag reaches the APB logic within three
@@ -373,3 +471,6 @@ request dropped within those 80 ns is never seen by the core after the reset.
 After ``presetn`` falls, the core sees the dropped request within two ``clk``
 edges and drops its acknowledge, or discards its copied command, one edge later.
 Both happen well before the APB acknowledge synchronizer leaves reset.
+The line enable handshake has the same stages and the same counts, and the
+enable that the core sees falls within four ``pclk`` edges of ``rst_n``
+falling, so the enable synchronizer reads 0 well before the core leaves reset.

@@ -81,8 +81,8 @@ All tones take the same path and the same number of cycles.
      - ``A_DOUT`` of each SRAM captured beside its pins
      - SRAM channels
    * - 3
-     - Dispatch register: selected coefficient word, points, tone, one-hot
-       tile load
+     - Dispatch register: selected coefficient word with the line mask applied,
+       points, tone, one-hot tile load
      - Spine, centre of the tile block
    * - 4
      - Tile input register (tile cycle T0)
@@ -104,9 +104,13 @@ in each run.
 
 SRAM read data leave the macro 7.27 to 7.58 ns after its clock at the slow
 corner (slow Liberty view of the macro), so ``A_DOUT`` goes into a flop with no
-logic in front of it. The bank select is applied between edge 2 and edge 3.
-``in_ready`` is high whenever the core is out of reset and enabled by software,
-and coefficient traffic never stalls tones.
+logic in front of it. The bank select is applied between edge 2 and edge 3,
+and the line mask after it, one AND gate in front of each of the 240 masked
+``disp_coef`` flops (coefficient and gain bits ``[239:0]``, not the widths).
+The mask is the core's copy of ``LINE_ENABLE``, which changes all four bits at
+one edge, so each tone is masked whole. ``in_ready`` is high whenever the core
+is out of reset, enabled by software and in step with ``LINE_ENABLE``, and
+coefficient traffic never stalls tones.
 
 Dispatcher and collector
 ------------------------
@@ -333,8 +337,8 @@ their setup window, and a coefficient write can tear or land at the wrong
 address. The core reset is timed for recovery and removal like any other
 synchronous path.
 
-These flops have no reset: the ``CTRL.ENABLE`` synchronizer, the command payload
-and read-data holding registers on both sides, and the data registers of the
+These flops have no reset: the ``CTRL.ENABLE`` synchronizer, the command and
+line enable payloads and the read-data holding registers on both sides, and the data registers of the
 input, capture and dispatch stages. The enable synchronizer keeps tracking
 ``CTRL.ENABLE`` through a core reset, which is how ``in_ready`` can rise at the
 third edge after the release. The holding registers keep their contents so that
@@ -368,7 +372,20 @@ Crossings
      - ``clk``
      - ``pclk``
      - Held in the core, copied on the first synchronized acknowledge
-   * - ``CTRL.ENABLE``
+   * - Line enable request
+     - ``pclk``
+     - ``clk``
+     - Two-flop synchronizer, reset by the core reset
+   * - Line enable payload (4 bits)
+     - ``pclk``
+     - ``clk``
+     - Held stable while the request is high, copied on the first synchronized
+       request
+   * - Line enable acknowledge
+     - ``clk``
+     - ``pclk``
+     - Two-flop synchronizer, reset by the APB reset
+   * - Run enable (``CTRL.ENABLE`` and the in-step flag)
      - ``pclk``
      - ``clk``
      - Two-flop synchronizer, no reset
@@ -413,6 +430,42 @@ sit behind them:
   then holds its old or its new value, whole, as the interface states, and no
   read data are copied.
 
+Line enable and resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+``LINE_ENABLE`` reaches the core through a handshake of its own, under the rules
+of the coefficient commands. A shared handshake would let a line enable write
+wait for an SRAM bank and let one kind of access complete on the other's
+acknowledge. The core's mask register resets to 0xF with the core reset and the
+APB register to 0xF with the APB reset, so either reset alone leaves the two
+apart. These decisions close that gap:
+
+- The APB side keeps a "resend due" flag, set by the APB reset and whenever it
+  sees the core in reset. Once the flag pipe holds the real core state and the
+  core is out of reset, the handshake is idle and a resend is due, it raises a
+  request that carries the register's value, marked as a resend.
+- A write raises its own request only when the handshake is idle and no resend
+  is due. It completes only on the acknowledge of a request that is not a
+  resend, so an access that finds a resend in flight waits for the resend's
+  acknowledge to fall and then raises its own request.
+- An "in step" flag on the APB side is cleared by the APB reset and whenever the
+  APB side sees the core in reset, and set at the edge that sees the resend's
+  acknowledge. The core's enable is ``CTRL.ENABLE`` AND this flag. It is a
+  register of its own on ``pclk`` (run enable), loaded at the edges that change
+  either term, so that one flop feeds the existing enable synchronizer and
+  ``CTRL.ENABLE`` keeps its three-edge path to ``in_ready``.
+- A write that meets a core reset still loads the register and completes with
+  ``apb_pslverr``. The resend then delivers it, so the register always holds the
+  value that the core will use once in step.
+
+In zero-delay terms the resend rises at the fifth ``pclk`` edge after the later
+of the two resets ends, the core takes it at the third ``clk`` edge after that,
+and the APB side sees the acknowledge four ``pclk`` edges after the request
+rose. ``in_ready`` follows three ``clk`` edges later. That is at most
+9 x 20 + 3 x 10 = 210 ns, or 21 ``clk`` edges, against three without the line
+enable. One more edge at each of the four synchronizers in that path (the flag,
+request, acknowledge and enable synchronizers) gives at most 270 ns in silicon.
+
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -432,8 +485,17 @@ at the next edge (40 ns). The APB acknowledge synchronizer is held in reset
 until two ``pclk`` edges after ``presetn`` rises, so it cannot see a stale
 acknowledge once ``presetn`` has been low for 40 ns.
 
-The interface asks for 200 ns for each reset, alone or together, which is 2.5
-times the longer of these chains.
+The line enable handshake has the same stages, so the same counts hold for its
+request and acknowledge. The enable that the core sees must also be low before
+the core leaves reset. After ``rst_n`` falls, the APB side sees the flag within
+three ``pclk`` edges and clears the in-step flag and the run enable at the next
+edge (80 ns), and the enable synchronizer reads 0 two ``clk`` edges later
+(100 ns). The ready reset is released no earlier than ``rst_n`` rises, so this
+holds for any ``rst_n`` of at least 100 ns. For ``presetn`` the run enable is
+cleared at once.
+
+The interface asks for 200 ns for each reset, alone or together, which is twice
+the longest of these chains.
 
 Scan and test
 -------------

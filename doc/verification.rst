@@ -4,9 +4,11 @@ Dauphin-THP verification notes
 We check the design in simulation against the reference model in ``model/``.
 ``model/gen_cases.py`` writes the cases in ``tests/cases`` (coefficient words,
 tone streams and the expected points for both coefficient sets), and both
-benches read them with ``$readmemh``. Every point is compared bit-exact. The
-benches run under Verilator through the sign-off's function checks, once per
-entry of their plusargs lists.
+benches read them with ``$readmemh``. The line cases (``lines.hex``) hold 256
+tones of the tone set, each once in every block of 64, with the expected
+points for all 16 line masks and both coefficient sets. Every point is
+compared bit-exact. The benches run under Verilator through the sign-off's
+function checks, once per entry of their plusargs lists.
 
 Benches
 -------
@@ -19,14 +21,39 @@ is the extra bench of the tile's sign-off configuration.
 The top bench keeps a queue of accepted tones and expects each one on
 ``out_valid`` exactly 18 cycles after acceptance. It models ``CTRL.ENABLE``,
 ``STATUS``, the coefficient words and the outcome of every command against the
-history of both resets. The monitors run in every test:
+history of both resets.
+
+It also runs the line enable crossing edge by edge as the interface states it:
+the request and acknowledge synchronizers, the core's copy on its third ``clk``
+edge, the resend and its flag, the in-step flag, the run enable and the enable
+synchronizer. From this it knows the mask that each tone carries at its
+dispatch edge, the edge at which each ``LINE_ENABLE`` write must complete and
+the ``clk`` edge at which ``in_ready`` must rise. The two clocks never share an
+edge (the ``pclk`` edges sit 5 ps off the 10 ps grid of the ``clk`` edges), and
+reset edges are kept 2 ps off both, so every count across a synchronizer is
+exact in simulation.
+
+The monitors run in every test:
 
 - ``out_tone`` and ``out_point`` hold between pulses and read 0 from the second
   ``clk`` edge of a core reset.
 - ``in_ready`` and ``out_valid`` fall at once with ``rst_n``.
 - ``apb_pready`` and ``apb_pslverr`` are high only in the last cycle of an
   access phase, and ``apb_pslverr`` never without ``apb_pready``.
-- Register accesses other than ``COEF_CMD`` have no wait states.
+- Register accesses other than ``COEF_CMD`` and ``LINE_ENABLE`` writes have no
+  wait states.
+- ``in_ready`` matches the model in every cycle, and after each reset it rises
+  within nine ``pclk`` and three ``clk`` periods of the later reset's end (21
+  ``clk`` edges at the nominal clocks) when ``CTRL.ENABLE`` is set by then.
+- ``apb_pready`` and ``apb_pslverr`` of a ``LINE_ENABLE`` write match the model
+  in every cycle. A write with the handshake idle takes exactly four wait
+  states, the second of two back-to-back writes six, one behind a resend at
+  most twelve, and one refused in core reset none.
+- Each tone matches the model run with the mask of its dispatch edge. A tone
+  accepted with no ``LINE_ENABLE`` write open, at or after the ``clk`` edge
+  that follows the last write's completion, also matches ``LINE_ENABLE`` as
+  software last wrote it, and every line that the register holds off reads 0.
+  This second check does not use the model.
 - A command with its bank free and ``STATUS.BUSY`` clear, outside any reset
   window, takes four or five wait states for a write and five or six for a
   read.
@@ -58,19 +85,45 @@ history of both resets. The monitors run in every test:
    * - ``reset_core``
      - ``rst_n`` in mid-traffic, a command and a ``STATUS`` write in core
        reset, and ``rst_n`` falling or rising in every ``pclk`` and ``clk``
-       cycle of a write or a read (DR3)
+       cycle of a write or a read (DR3), with one line disabled
    * - ``reset_apb``
      - ``presetn`` in mid-traffic and in every ``pclk`` cycle of a write or a
        read, ``COEF_RDATA`` kept over a cut read, and a command held behind a
-       one-bank stream across ``presetn`` (DR4)
+       one-bank stream across ``presetn`` (DR4), with one line disabled again
+       after each ``presetn``
    * - ``reset_random``
      - Both resets at their minimum length, alone and together, at random
-       points of random commands and traffic
+       points of random commands and traffic, with one line disabled again
+       after each ``presetn``
+   * - ``line_enable``
+     - Each line disabled alone and then every other mask, 64 distinct tones
+       under each, ``LINE_ENABLE`` bits 31:4, 40 mask changes and back-to-back
+       pairs under a tone in every cycle, ``LINE_ENABLE`` written just before
+       and just after a write of the word that the tones read, and writes in
+       core reset, which fail at once and reach the core by the resend
+   * - ``line_reset``
+     - Each reset alone and both together falling in every ``clk`` cycle of a
+       ``LINE_ENABLE`` write and in every ``clk`` cycle of the resend after
+       either reset or both, with a line disabled and a tone offered in every
+       cycle (DR14). A ``LINE_ENABLE`` write whose setup phase ends in each
+       ``pclk`` cycle from four before a resend to nine after it, and its
+       read-back against the next tone (DR15). A ``LINE_ENABLE`` write, a
+       ``LINE_ENABLE`` read and a command in the first ``pclk`` cycle after
+       each reset ends
 
-Each top test runs with two seeds, except ``workload``, ``gaps``, ``coef``
-and ``extreme``, which run once. The seed sets the phase of ``pclk`` against
-``clk`` and a drift of up to 0.3% between them, so the command timing sweeps
-the phase of the two clocks.
+Each top test runs with two seeds, except ``workload``, ``gaps``, ``coef``,
+``extreme``, ``line_enable`` and ``line_reset``, which run once. The seed sets
+the phase of ``pclk`` against ``clk`` and a drift of up to 0.3% between them,
+so the command timing sweeps the phase of the two clocks. ``workload``,
+``gaps``, ``coef`` and ``extreme`` leave every line enabled, as in release
+1.0.
+
+With the drift, a ``clk`` edge can follow the ``pclk`` edge that raises a
+``LINE_ENABLE`` request by less than the drift of one cycle. The core's
+acknowledge then comes before the next ``pclk`` edge and the write completes
+one edge early, after three wait states instead of four. The interface's
+figures assume exact 50 and 100 MHz clocks, so writes with a ``clk`` edge
+within 100 ps after that ``pclk`` edge are judged by the model alone.
 
 The tile bench loads the tile directly from the cases and checks
 ``res_valid``, ``res_tone`` and ``res_point`` in every cycle. Loads come a
@@ -120,6 +173,10 @@ the benches as they now stand.
      - 29 of 30 (96.7%), 1 proved equivalent
      - 19 of 20 (95%), 1 set aside by rule
      - 25, 102
+   * - ``thp_top`` with the line disable (working run of the changed copy)
+     - 29 of 30 (96.7%), 1 proved equivalent
+     - 19 of 20 (95%), 1 set aside by rule
+     - 28, 109
    * - ``thp_tile``, before
      - 29 of 30
      - 19 of 20
@@ -181,6 +238,13 @@ Three survivors remain, because no legal stimulus shows them:
   tile-so-6 the sign-off proved it equivalent, so the tile has no survivor
   there. The two top survivors remain.
 
+With the line disable the draw changes. Its two survivors are the two kinds
+above: mutant 28 removes a tile's ``stage_valid`` reset, as 25 did, and mutant
+109 ties ``u_ready_reset_sync.stage[0]`` to 1, as 102 did, which the in-step
+flag now hides further, since ``in_ready`` rises about 20 edges after the
+reset. Every mutant drawn in ``thp_line_enable`` and ``thp_line_mask`` is
+caught.
+
 Coverage
 --------
 
@@ -196,6 +260,9 @@ both benches. The bar is 90% of each.
    * - ``thp_top``
      - 317 of 317 (100%)
      - 135 of 136 (99.3%)
+   * - ``thp_top`` with the line disable
+     - 373 of 373 (100%)
+     - 162 of 163 (99.4%)
    * - ``thp_tile``
      - 145 of 145 (100%)
      - 68 of 68 (100%)

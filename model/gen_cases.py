@@ -15,6 +15,7 @@ SET_SIZE = 64
 EXTREME_TONES = 16
 STREAM_LENGTH = 2048
 EXTREME_LENGTH = 256
+LINES_LENGTH = 256
 SYMBOLS = 2
 
 COEF_EXTREMES = [-2048, 2047, 0, -1, 1, 1024, -1024]
@@ -125,6 +126,38 @@ def stream_row(tone, points, table_a, table_b):
     return (tone << 384) | (point_word << 256) | (expect_a << 128) | expect_b
 
 
+def lines_row(tone, points, table_a, table_b):
+    # Expected points for masks 0 to 15 with the first set, then with the second
+    point_word = m.pack_points(points)
+    row = (tone << 128) | point_word
+    for table in (table_a, table_b):
+        for mask in range(1 << m.LINES):
+            row = (row << 128) | m.precode_word(point_word, table[tone], mask)
+    return row
+
+
+def lines_rows(rng, tones, table_a, table_b):
+    # Each block of len(tones) rows holds every tone once, and no line sees
+    # the same point twice in the file
+    seen = [set() for _ in range(m.LINES)]
+    order = []
+    while len(order) < LINES_LENGTH:
+        block = list(tones)
+        rng.shuffle(block)
+        order.extend(block)
+    rows = []
+    for tone in order[:LINES_LENGTH]:
+        points = []
+        for k in range(m.LINES):
+            point = random_point(rng, rng.random() < 0.1)
+            while point in seen[k]:
+                point = random_point(rng)
+            seen[k].add(point)
+            points.append(point)
+        rows.append(lines_row(tone, points, table_a, table_b))
+    return rows
+
+
 def main():
     rng = random.Random(SEED)
     os.makedirs(OUT_DIR, exist_ok=True)
@@ -162,6 +195,11 @@ def main():
         extreme.append(stream_row(tone, points, table_a, table_b))
     write_hex("extreme.hex", extreme, 99,
               "tone, in_point, out_point with coef_a, out_point with coef_b")
+
+    # A separate generator keeps the files above unchanged
+    lines = lines_rows(random.Random(SEED + 1), tones, table_a, table_b)
+    write_hex("lines.hex", lines, 3 + 32 + 32 * 32,
+              "tone, in_point, out_point for masks 0 to 15 with coef_a, then with coef_b")
 
 
 if __name__ == "__main__":

@@ -141,5 +141,46 @@ class Packing(unittest.TestCase):
         self.assertEqual(m.unpack_points(word), [(1, 0), (0, -1), (0, 0), (-32768, 0)])
 
 
+class LineMask(unittest.TestCase):
+
+    def full_coef(self, seed):
+        import random
+        rng = random.Random(seed)
+        pick = lambda: (rng.randint(-2048, 2047), rng.randint(-2048, 2047))
+        return {"b": {key: pick() for key in m.FEEDBACK_ORDER},
+                "g": [pick() for _ in range(4)], "w": [rng.randint(0, 15) for _ in range(4)]}
+
+    def test_all_enabled_is_unmasked(self):
+        coef = self.full_coef(1)
+        points = [(1234, -4321), (-32768, 32767), (77, -7), (30000, -30000)]
+        self.assertEqual(m.precode(points, coef, 0xF), m.precode(points, coef))
+
+    def test_disabled_line_is_zero_and_silent(self):
+        for seed in range(20):
+            coef = self.full_coef(seed)
+            points = [(seed * 911 - 9000, 5000 - seed * 37), (-32768, 32767), (77, -7), (30000, -30000)]
+            for mask in range(16):
+                y = m.precode(points, coef, mask)
+                for j in range(4):
+                    if not (mask >> j) & 1:
+                        self.assertEqual(y[j], (0, 0))
+                # A disabled line feeds nothing: zeroing its input changes no other line
+                for j in range(4):
+                    if not (mask >> j) & 1:
+                        quiet = list(points)
+                        quiet[j] = (0, 0)
+                        self.assertEqual(m.precode(quiet, coef, mask), y)
+
+    def test_mask_word_fields(self):
+        word = (1 << 256) - 1
+        self.assertEqual(m.mask_word(word, 0xF), word)
+        masked = m.mask_word(word, 0xE)
+        # b10, b20, b30 and g0 cleared
+        for low, high in [(0, 24), (24, 48), (72, 96), (144, 168)]:
+            self.assertEqual((masked >> low) & ((1 << (high - low)) - 1), 0)
+        self.assertEqual(masked >> 240, 0xFFFF)
+        self.assertEqual(bin(m.mask_word(word, 0x0) & ((1 << 240) - 1)).count("1"), 0)
+
+
 if __name__ == "__main__":
     unittest.main()

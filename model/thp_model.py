@@ -6,6 +6,7 @@ FRACTION_BITS = 10
 WIDTH_BITS = 4
 WORD_BITS = 256
 POINT_WORD_BITS = 128
+ALL_LINES = (1 << LINES) - 1
 
 # Feedback coefficients in word order, as (line, source line)
 FEEDBACK_ORDER = [(1, 0), (2, 0), (2, 1), (3, 0), (3, 1), (3, 2)]
@@ -63,13 +64,25 @@ def scale(gain, u):
     return (saturate(round_shift(p_i)), saturate(round_shift(p_q)))
 
 
-def precode(points, coef):
+def mask_coef(coef, mask):
+    """Return the coefficients as line enable mask bit j = 0 leaves them: g_j = 0 and
+    b_kj = 0 for every k > j. The widths are not masked."""
+    b = {}
+    for (k, j), pair in coef["b"].items():
+        b[(k, j)] = pair if (mask >> j) & 1 else (0, 0)
+    g = [pair if (mask >> k) & 1 else (0, 0) for k, pair in enumerate(coef["g"])]
+    return {"b": b, "g": g, "w": list(coef["w"])}
+
+
+def precode(points, coef, mask=ALL_LINES):
     """Precode one tone.
 
     points: four (I, Q) pairs in QR line order.
     coef: dict with "b" {(k, j): (I, Q)}, "g" [4 x (I, Q)], "w" [4 ints].
+    mask: LINE_ENABLE bits, one per line in QR order.
     Returns four (I, Q) pairs.
     """
+    coef = mask_coef(coef, mask)
     u = []
     y = []
     for k in range(LINES):
@@ -130,6 +143,11 @@ def unpack_points(word):
             for k in range(LINES)]
 
 
-def precode_word(point_word, coef_word):
+def mask_word(coef_word, mask):
+    """Apply a line enable mask to a packed coefficient word, as the dispatch stage does."""
+    return pack_coef(mask_coef(unpack_coef(coef_word), mask))
+
+
+def precode_word(point_word, coef_word, mask=ALL_LINES):
     """Precode packed 128-bit points with a packed 256-bit coefficient word."""
-    return pack_points(precode(unpack_points(point_word), unpack_coef(coef_word)))
+    return pack_points(precode(unpack_points(point_word), unpack_coef(coef_word), mask))

@@ -17,12 +17,18 @@ module thp_apb_slave (
 
   // To the core
   output logic              enable,
+  output logic              run_enable,     // CTRL.ENABLE AND the line enables in step
   output logic              request,
   output logic [10:0]       request_tone,
   output logic              request_write,
   output logic [255:0]      request_data,
   input  logic              acknowledge,
-  input  logic [255:0]      read_data
+  input  logic [255:0]      read_data,
+
+  // Line enable handshake
+  output logic              line_request,
+  output logic [3:0]        line_payload,
+  input  logic              line_acknowledge
 );
 
   // REGISTER MAP
@@ -30,6 +36,7 @@ module thp_apb_slave (
   localparam logic [9:0] STATUS     = 10'h001;
   localparam logic [9:0] COEF_TONE  = 10'h002;
   localparam logic [9:0] COEF_CMD   = 10'h003;
+  localparam logic [9:0] LINE_ENABLE = 10'h004;
   localparam logic [9:0] COEF_WDATA = 10'h008;  // eight words
   localparam logic [9:0] COEF_RDATA = 10'h010;  // eight words
 
@@ -50,6 +57,13 @@ module thp_apb_slave (
   logic [7:0][31:0] coef_rdata;
   logic [31:0]      read_mux;
   logic             register_clock;
+  logic             enable_next;
+
+  // The ECO on the released layout joins these nets to the existing response and read data flops.
+  (* keep *) logic       line_enable_write;
+  (* keep *) logic       line_enable_ready;
+  (* keep *) logic       line_enable_error;
+  (* keep *) logic [3:0] line_enable_read;
 
   // CROSSINGS
   thp_sync #(.WIDTH(1)) u_acknowledge_sync (
@@ -118,8 +132,36 @@ module thp_apb_slave (
       end else if (raise) begin
         request <= 1'b1;
       end
+
+      if (line_enable_write) begin
+        apb_pready <= line_enable_ready;
+        apb_pslverr <= line_enable_error;
+      end
     end
   end
+
+  // LINE ENABLE
+  assign enable_next = (register_write && (word_address == CTRL)) ? apb_pwdata[0] : enable;
+
+  thp_line_enable u_line_enable (
+    .pclk          (pclk),
+    .apb_rst_n     (apb_rst_n),
+    .core_in_reset (core_in_reset),
+    .flag_valid    (flag_valid[1]),
+    .transfer      (transfer),
+    .write         (apb_pwrite),
+    .select        (word_address == LINE_ENABLE),
+    .write_data    (apb_pwdata[3:0]),
+    .enable_next   (enable_next),
+    .write_access  (line_enable_write),
+    .ready         (line_enable_ready),
+    .error         (line_enable_error),
+    .read_data     (line_enable_read),
+    .run_enable    (run_enable),
+    .request       (line_request),
+    .payload       (line_payload),
+    .acknowledge   (line_acknowledge)
+  );
 
   // READ MUX
   always_comb begin
@@ -160,7 +202,7 @@ module thp_apb_slave (
         enable <= apb_pwdata[0];
       end
       if (transfer && !apb_pwrite) begin
-        apb_prdata <= read_mux;
+        apb_prdata <= read_mux | {28'd0, line_enable_read};
       end
     end
   end

@@ -8,6 +8,7 @@ module thp_dispatch (
   input  logic [10:0]       stage_tone,
   input  logic [127:0]      stage_point,
   input  logic [1:0][255:0] bank_word,
+  input  logic [3:0]        line_mask,
 
   output logic [5:0]        disp_load,
   output logic [10:0]       disp_tone,
@@ -15,8 +16,10 @@ module thp_dispatch (
   output logic [255:0]      disp_coef
 );
 
-  logic [2:0] slot;
-  logic       dispatch_clock;
+  logic [2:0]   slot;
+  logic         dispatch_clock;
+  logic [255:0] word;
+  logic [255:0] masked_word;
 
   // SLOT COUNTER
   // The counter runs whether or not tones arrive, so every tile starts tones a multiple
@@ -42,6 +45,24 @@ module thp_dispatch (
     end
   end
 
+  // LINE MASK
+  // A disabled line j gets g_j = 0 and b_kj = 0 for every later line k, so its output is 0
+  // and it feeds nothing forward. The modulo widths pass unmasked.
+  assign word = bank_word[stage_tone[0]];
+
+  always_comb begin
+    masked_word = word;
+    masked_word[23:0]    = word[23:0] & {24{line_mask[0]}};     // b10
+    masked_word[47:24]   = word[47:24] & {24{line_mask[0]}};    // b20
+    masked_word[71:48]   = word[71:48] & {24{line_mask[1]}};    // b21
+    masked_word[95:72]   = word[95:72] & {24{line_mask[0]}};    // b30
+    masked_word[119:96]  = word[119:96] & {24{line_mask[1]}};   // b31
+    masked_word[143:120] = word[143:120] & {24{line_mask[2]}};  // b32
+    for (int j = 0; j < 4; j++) begin
+      masked_word[144 + 24*j +: 24] = word[144 + 24*j +: 24] & {24{line_mask[j]}};  // g_j
+    end
+  end
+
   // DISPATCH REGISTER
   thp_clock_gate u_dispatch_gate (
     .clk         (clk),
@@ -53,7 +74,7 @@ module thp_dispatch (
   always_ff @(posedge dispatch_clock) begin
     disp_tone <= stage_tone;
     disp_point <= stage_point;
-    disp_coef <= bank_word[stage_tone[0]];
+    disp_coef <= masked_word;
   end
 
 endmodule

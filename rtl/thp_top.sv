@@ -43,6 +43,11 @@ module thp_top (
 
   logic                    enable;
   logic                    enable_sync;
+  logic                    run_enable;
+  logic                    line_request;
+  logic [3:0]              line_payload;
+  logic                    line_acknowledge;
+  logic [3:0]              line_mask;
   logic                    request;
   logic [10:0]             request_tone;
   logic                    request_write;
@@ -107,11 +112,11 @@ module thp_top (
   );
 
   // SOFTWARE ENABLE
-  // No reset here, so that in_ready can rise on the third edge after rst_n is released.
+  // No reset here, so that in_ready can rise on the third edge after run_enable does.
   thp_sync #(.WIDTH(1)) u_enable_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (enable),
+    .d     (run_enable),
     .q     (enable_sync)
   );
 
@@ -130,12 +135,26 @@ module thp_top (
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
     .enable        (enable),
+    .run_enable    (run_enable),
     .request       (request),
     .request_tone  (request_tone),
     .request_write (request_write),
     .request_data  (request_data),
     .acknowledge   (acknowledge),
-    .read_data     (read_data)
+    .read_data     (read_data),
+    .line_request  (line_request),
+    .line_payload  (line_payload),
+    .line_acknowledge (line_acknowledge)
+  );
+
+  // LINE MASK
+  thp_line_mask u_line_mask (
+    .clk         (clk),
+    .core_rst_n  (core_rst_n),
+    .request     (line_request),
+    .payload     (line_payload),
+    .acknowledge (line_acknowledge),
+    .line_mask   (line_mask)
   );
 
   // INPUT STAGE
@@ -198,6 +217,7 @@ module thp_top (
     .stage_tone  (stage_tone),
     .stage_point (stage_point),
     .bank_word   (bank_word),
+    .line_mask   (line_mask),
     .disp_load   (disp_load),
     .disp_tone   (disp_tone),
     .disp_point  (disp_point),

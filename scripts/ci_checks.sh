@@ -31,10 +31,6 @@ step tile_floorplan_targets openroad -exit -no_init -db build/thp_tile/2_1_gpl.o
 step top_synth make synth BLOCK=thp_top THREADS="$flow_threads"
 step top_early signoff run signoff/thp_top.toml -j "$flow_threads" --early build/thp_top/synth/thp_top.v --out "$out/early_top"
 
-# LINE DISABLE ECO
-step eco_source make eco-source
-step eco_function signoff run signoff/thp_top_eco.toml -j "$flow_threads" --only lock,design,bench --out "$out/signoff_eco"
-
 collect signoff_tile_function "$tile_function"
 collect signoff_top_function "$top_function"
 

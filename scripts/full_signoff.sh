@@ -17,67 +17,57 @@ fi
 # level keeps the thread count that its stamps and results were made with.
 step tile_build make final gds views BLOCK=thp_tile THREADS=4
 
-# The tile's sign-off runs beside the builds of the top and the ECO, which take
-# eight threads.
+# The tile's sign-off runs beside the top's build, which takes eight threads.
 signoff run signoff/thp_tile.toml "${release[@]}" -j 5 --out build/signoff/thp_tile \
     >"$out/signoff_tile.log" 2>&1 &
 signoff_tile=$!
 
-# RELEASE 1.0 TOP
-# Its routed database is where the ECO starts.
+# TOP
 step top_build make final gds BLOCK=thp_top THREADS=8
+step top_handoff make handoff BLOCK=thp_top THREADS=8
 
-# LINE DISABLE ECO
-# Separate calls, because make reads the patched copy's file list when it starts.
-step eco_source make eco-source
-step eco_synth make eco-synth
-step eco_build make eco
+# The top's run reads the tile's report for the levels check and the tiles'
+# power, and the tile's run empties that report when it starts, so the top's
+# run waits for it.
+collect signoff_tile "$signoff_tile"
 
 # OWN CHECKS
-# They read only built files, so they run beside both sign-off runs.
-eco=build/thp_top_eco
+# They read only the built files, so they run beside the top's sign-off.
 own_checks() {
     passed=0
     failed=0
     failures=()
 
-    # Floorplan and grid targets. The tile is judged at placement, before the
-    # clock tree and repair. The ECO has only its final database, whose
-    # utilization counts those buffers too (release 1.0 reads 52.0% placed and
-    # 52.8% final), and it is held to the same band.
-    step tile_floorplan_targets openroad -exit -no_init -db build/thp_tile/2_place.odb scripts/check_floorplan.tcl
-    step eco_floorplan_targets openroad -exit -no_init -db $eco/final/thp_top.odb scripts/check_floorplan.tcl
-    step eco_tm2_spacing "$PYTHON_EXE" scripts/check_tm2_spacing.py $eco/final/thp_top.gds \
-        --report "$out/eco_tm2_spacing.rpt"
+    # Floorplan and grid targets, at global placement and at placement, before
+    # the clock tree and repair
+    for block in thp_tile thp_top; do
+        for stage in 2_1_gpl 2_place; do
+            step ${block}_floorplan_targets_$stage openroad -exit -no_init -db build/$block/$stage.odb \
+                scripts/check_floorplan.tcl
+        done
+    done
+    step top_tm2_spacing "$PYTHON_EXE" scripts/check_tm2_spacing.py build/thp_top/final/thp_top.gds \
+        --report "$out/tm2_spacing.rpt"
 
-    # Flat timing and insertion, measured again because the ECO reroutes the trunk
-    step eco_flat_timing scripts/flat/flat_sta.sh --jobs 4 --top-netlist $eco/final/thp_top.v \
-        --top-parasitics $eco/parasitics/5_final --out build/flat_eco
+    # Flat timing and insertion
+    step flat_timing make flat-timing THREADS=4
 
     # Scan shift
     step tile_scan_shift scripts/scan/scan_shift.sh thp_tile --threads 4
-    step eco_scan_shift scripts/scan/scan_shift.sh thp_top --top $eco/final/thp_top.v \
-        --out build/scan/thp_top_eco --threads 4
+    step top_scan_shift scripts/scan/scan_shift.sh thp_top --threads 4
 
-    # Idle power, with the patched RTL and bench
-    step eco_idle_power scripts/power/idle_power.sh --design eco/thp_top.json --top-netlist $eco/final/thp_top.v \
-        --top-parasitics $eco/parasitics/5_final --out build/power_eco --threads 4
+    # Idle power
+    step idle_power scripts/power/idle_power.sh --threads 4
     summary
 }
 own_checks >"$out/own_checks.log" 2>&1 &
 own=$!
 
-# ECO SIGN-OFF
-# The ECO's run takes the tile's report once, partway through, for the levels
-# check, the tiles' power and the DRC and LVS inside the tile. The tile's run
-# deletes that report when it starts and writes it when it ends, so the ECO's
-# run starts only once the tile's has ended.
-collect signoff_tile "$signoff_tile"
-step signoff_eco signoff run signoff/thp_top_eco.toml "${release[@]}" -j "$threads" --out build/signoff/thp_top-eco1
+step signoff_top signoff run signoff/thp_top.toml "${release[@]}" -j "$threads" --out build/signoff/thp_top
 collect own_checks "$own"
 grep -E '^(PASS|FAIL) ' "$out/own_checks.log"
 
 # IR DROP
-step ir_drop_sum python3 scripts/power/ir_sum.py build/signoff/thp_tile build/signoff/thp_top-eco1
+step ir_drop_sum python3 scripts/power/ir_sum.py build/signoff/thp_tile build/signoff/thp_top
 
 summary

@@ -33,17 +33,18 @@ stage = "layout"
 reason = "scan chains are stitched after placement"
 
 # HAND-OFF MODELS
-# The top's abstract and timing views kept in models/ for chip integration
+# The top's abstract and timing views of the current release, kept in models/
+# for chip integration beside those of earlier releases
 [[rebuilt]]
-committed = "models/thp_top.lef"
+committed = "models/release_1.2/thp_top.lef"
 built = "build/thp_top/views/thp_top.lef"
 
 [[rebuilt]]
-committed = "models/thp_top_slow.lib"
+committed = "models/release_1.2/thp_top_slow.lib"
 built = "build/thp_top/views/thp_top_slow.lib"
 
 [[rebuilt]]
-committed = "models/thp_top_fast.lib"
+committed = "models/release_1.2/thp_top_fast.lib"
 built = "build/thp_top/views/thp_top_fast.lib"
 
 # The kit's extra DRC rules are left out at the top, as the command does at a
@@ -85,8 +86,8 @@ reason = "APB accesses are whole 32-bit words, so the byte offset within a word 
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["acknowledge", "enable", "request"]
-reason = "two-flop synchronizers of the command handshake and of CTRL.ENABLE"
+from = ["acknowledge", "run_enable", "request", "line_acknowledge", "line_request"]
+reason = "two-flop synchronizers of the command and line enable handshakes and of the run enable"
 
 [[crossing]]
 scheme = "reset"
@@ -112,6 +113,12 @@ from = ["request_write", "request_tone", "request_data"]
 to = ["command_write", "command_tone", "command_data"]
 reason = "command payload held on pclk while the request is high, copied on clk once the synchronized request reads 1"
 
+[[crossing]]
+scheme = "qualified"
+from = ["line_payload"]
+to = ["line_mask"]
+reason = "line enable value held on pclk while its request is high, copied into the core mask once the synchronized request reads 1"
+
 # FAULTS OF THIS DESIGN
 # DR2 dispatch gate closes with a disp_load bit set
 [[fault]]
@@ -127,6 +134,16 @@ fails = "bench:run/test=reset_apb,seed=7"
 [[fault]]
 patch = "tests/faults/core_flag_unstaged.patch"
 fails = "bench:run/test=reset_core,seed=5"
+
+# DR14 run enable from CTRL.ENABLE alone, without the in-step flag
+[[fault]]
+patch = "tests/faults/line_enable_without_in_step.patch"
+fails = "bench:run/test=line_reset,seed=12"
+
+# DR15 a LINE_ENABLE write completes on a resend's acknowledge
+[[fault]]
+patch = "tests/faults/line_enable_completes_on_resend.patch"
+fails = "bench:run/test=line_reset,seed=12"
 
 # TM2.bR TopMetal2 piece 4 um beside a wide strap
 [[fault]]

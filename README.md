@@ -10,18 +10,48 @@ its own 50 MHz clock. The top level is `thp_top`.
 
 ![Routed top level: SRAMs in the west block, six tiles in the east block, the spine between the rows, TopMetal straps over all](runs/thp_top_route.png)
 
+## Main line: release 1.2 in progress (power recovery)
+
+The main line holds release 1.1's function, folded in from the line disable
+patch: `LINE_ENABLE` and its handshake, the model, the cases, the bench, the
+specification and the interface are now ordinary sources, and the mask is
+synthesized in the RTL at the dispatch stage. The tile gains clock gates by
+register group for release 1.2 (architecture change "power recovery",
+`runs/power_recovery.rst`). The top and tile benches and their cases are
+fixed at release 1.1's while power is recovered. Release 1.2 is not yet built
+or signed off, so release 1.1 below stays the signed-off release.
+
+## Rebuilding an earlier release
+
+Each release builds from its own commit in a fresh clone, with `build/` a
+link to an empty folder:
+
+    git clone REPO thp && cd thp && git checkout fd92666   # release 1.0
+    make signoff RELEASE=1
+
+    git clone REPO thp && cd thp && git checkout c1607e8   # release 1.1
+    make signoff RELEASE=1
+
+Release 1.1's commit still holds `eco/line_disable.patch`, the ECO flow
+(`flow/thp_top_eco/`) and its sign-off configuration, which the main line no
+longer carries. Beside today's locked bench, whose copy now holds release
+1.1's bench and cases, the lock check of such a rebuild reads as failed (for
+release 1.0, whose bench differs) or compares release 1.1's files, because the
+lock follows the main line and not the release.
+
 ## Release 1.1 (line disable)
 
 Release 1.1 is commit c1607e8. It adds `LINE_ENABLE` (APB offset 0x010), a
 per-line disable with its own handshake to the core, made as an ECO on release
 1.0's routed top. Tiles, SRAMs, pins, pin order and outline are release 1.0's,
 and every cell of release 1.0 keeps its place. The RTL, model, bench,
-specification and interface changes are `eco/line_disable.patch`, which
-`make eco-source` applies to a copy; `make eco` then edits, routes, repairs
-and finishes the released database (`runs/thp_top_eco.rst`). Its sign-off
-configuration is `signoff/thp_top_eco.toml` (`thp_top-eco1`), with the locked
+specification and interface changes were `eco/line_disable.patch`, which
+`make eco-source` applied to a copy; `make eco` then edited, routed, repaired
+and finished the released database (`runs/thp_top_eco.rst`). Its sign-off
+configuration was `signoff/thp_top_eco.toml` (`thp_top-eco1`), with the locked
 limits of `thp_top`, a `[frozen]` table against the released top and bounds
-on cells added and nets routed again. `make` alone still builds release 1.0.
+on cells added and nets routed again. These files stand at commit c1607e8
+and left the main line when the patch was folded in.
 
 One `make signoff RELEASE=1` from a fresh clone, with `build/` a link to an
 empty folder and the locked limits beside the clone, built the tile, release
@@ -164,18 +194,15 @@ It runs the model's unit tests, checks that the generated cases are current,
 runs `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 the four-state check, the tile through global placement with `signoff run
 --early` and the floorplan target check, the top's synthesis with `signoff
-run --early` on its netlist, and for release 1.1 `make eco-source` with
-`signoff run signoff/thp_top_eco.toml --only lock,design,bench` on the patched
-copy. It ends with a line `N passed, N failed`.
+run --early` on its netlist. It ends with a line `N passed, N failed`.
 
 ## Building
 
     make final gds views BLOCK=thp_tile    # 4 threads, 18 minutes here from RTL
     make final gds handoff BLOCK=thp_top   # 8 threads, 36 minutes here from RTL
     make flat-timing                        # both levels' final netlists and SPEFs
-    make eco-source eco-synth eco           # release 1.1: patched copy, its synthesis, the ECO on the 1.0 top, 11 minutes
-    make signoff RELEASE=1                  # tile, 1.0 top and ECO, signoff --release on the tile and the ECO, own checks
-    make models BLOCK=thp_top               # copies the top's built LEF and Liberty into models/
+    make signoff RELEASE=1                  # both levels from RTL, signoff --release at both, own checks
+    make models BLOCK=thp_top               # copies the top's built LEF and Liberty into models/release_1.2/
 
 Each stage writes `build/BLOCK/N_stage.odb` and is redone only when the
 content of its inputs changes. Each level runs at a pinned thread count,
@@ -196,7 +223,9 @@ ratio and gate-level latency, IR-drop sum, TopMetal2 spacing), the faults of
 this design, the hand-off set with stand-alone SDCs and the committed models,
 CI with coverage, release 1.0, and release 1.1 with the line disable ECO.
 
-Open: nothing stands in `signoff/pending` or `tb/pending`.
+Open: the items in `tb/pending`. Open items stand there, not in
+`signoff/pending`, while the bench is locked, because the locked copy holds
+its own pending list and the command reads only one.
 
 Left out or not run, and weaknesses, with reasons:
 

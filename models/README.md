@@ -2,12 +2,17 @@
 
 The abstract (`thp_top.lef`) and the timing views at the slow and fast corners
 (`thp_top_slow.lib`, `thp_top_fast.lib`) of the routed top level, for the
-chip's own flow. They are generated: `make handoff BLOCK=thp_top` builds them
-with the rest of the hand-off set, and `make models BLOCK=thp_top` copies them
-here. Sign-off checks that the committed copies equal the views of each new
-build. The integration notes (Hand-off set) describe the whole set.
+chip's own flow, in a folder for each release. They are generated:
+`make handoff BLOCK=thp_top` builds them with the rest of the hand-off set,
+and `make models BLOCK=thp_top` copies them into the current release's
+folder. Sign-off checks that the committed copies of the current release
+equal the views of each new build. The integration notes (Hand-off set)
+describe the whole set.
 
-Release 1.1, the line disable made as an ECO on release 1.0's routed top, has
-its own views in `release_1.1/`. `make eco` builds them in
-`build/thp_top_eco/views/`, from where they were copied here, and the ECO's
-sign-off checks them the same way. Release 1.0's views above stay as they were.
+| Folder | Release | Built by |
+| --- | --- | --- |
+| `release_1.0/` | 1.0, commit fd92666 | `make handoff BLOCK=thp_top` at that commit |
+| `release_1.1/` | 1.1, the line disable ECO on release 1.0's routed top, commit c1607e8 | `make eco` at that commit |
+| `release_1.2/` | 1.2, the power recovery, a new base built from RTL | `make handoff BLOCK=thp_top` on the main line, once released |
+
+The views of earlier releases stay as they were released.

@@ -245,3 +245,86 @@ release-1.1), and each passed.
        flat timing on the ECO's layout, which measures insertion and skew
        again.
 
+
+Power recovery (release 1.2)
+----------------------------
+
+The plan for release 1.2 adds a clock gate to each tile register group that
+loads once or twice per tone, derives both outlines again and sets power
+goals. Its review found the RTL change sound and four faults in the clock
+tree, the power figures and the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR18
+     - Release 1.1 clocks all 1,470 tile flops through one tree under the
+       root gate, 1.261 to 1.453 ns with 0.192 ns of skew. Built apart under
+       13 group gates, a 32-flop group sits about two buffer levels below its
+       gate and the 480-flop root group about five, so the small groups are
+       clocked 0.4 to 0.6 ns early. Paths into ``u1`` to ``u3``,
+       ``partial2/3``, ``y0`` to ``y2`` and ``res_point`` lose that on setup
+       (+0.228 ns in 1.1), paths from ``u0`` to ``u3`` and ``t0`` lose it on
+       hold (+0.058 ns), and every tile register is on an ``rst_n`` port path
+       that must lie within 300 ps of the mean.
+     - Serious
+     - The gates form one level of one balanced tree. Every gate, the root
+       gate included, is a sink of the upper tree at the same depth, placed
+       at the centre of its group, and each branch ahead of its gate is padded
+       to the latest branch's mean. Each gate's clock still arrives before the
+       ``stage_valid`` flops that drive its enable.
+     - The tile clock report at the tree stage (each gate's mean and the
+       worst register off the tile mean, three corners), the tile's sign-off
+       clocks and slack, the project's flat hold at the dispatch hop, and
+       shift-mode hold at the fast corner.
+   * - DR19
+     - The standard cells of both levels draw 181.00 mW and the SRAMs
+       36.31 mW counted from their clock edges, 217.31 mW in all, while the
+       top's sign-off figure is 198.87 mW, because its timer weights SRAM
+       clock energy by the product of the enable duties. A goal on that
+       figure reads as a cut from the whole block, and an SRAM enable change
+       would be scored by the wrong model.
+     - Serious
+     - The block's full-load figure is standard cells plus edge-counted
+       SRAMs. The sign-off figure of the top is compared only with itself, and
+       an SRAM enable change is judged by the edge-counted figure.
+     - The power script's ``sram`` and ``sram_timer`` columns beside
+       sign-off's figure for the same window, on 1.1 and on 1.2
+       (``runs/power_recovery.rst``).
+   * - DR20
+     - With each tile at 17.5 mW the six tiles draw 105.0 mW, so a top goal
+       of 172 mW needed 3.3 mW from the rest and a standard-cell goal of
+       155 mW needed 2.25 mW from the top's own cells, while the plan named
+       no top change.
+     - Serious
+     - Every goal follows from one budget. Each tile saves about 4 mW (tile at
+       most 17.5 mW), so the standard cells of both levels are at most
+       158 mW and the top's sign-off figure at most 176 mW. A top change that
+       the breakdown justifies comes on top of these.
+     - The breakdown of the 1.1 layout before the goals were set, then the
+       goals check of sign-off at both levels and the project's power script.
+   * - DR21
+     - About 940 hold multiplexers of 18.1 um² leave the tile, about
+       17,000 um² or 3.5 points of the 483,080 um² core, so the tile would
+       place near 54.6% in release 1.0's outline, below the 58% set at RTL
+       freeze and outside the floorplan check's band.
+     - Serious
+     - Release 1.2 is a new RTL freeze. Both outlines are derived again from
+       the measured areas as at release 1.0's freeze, with pin order and pin
+       edges kept and the SRAM block and tile rows in their arrangement.
+     - The project's floorplan check on both levels at global placement and
+       at placement, and the locked die-area goals.
+
+Lesser points carried into the work: each gate's enable and ``scan_en``
+checks are timed again, since gate clocks run ahead of the flops' mean; the
+fast-corner power is given beside each goal, and glitch power is left out;
+idle power is measured again, since the upper tree now runs to every gate;
+repair repeaters, antenna diodes and former ECO cells follow a stated rule in
+the breakdown; a planted fault enables one group gate an edge late; and the
+main line's ``make signoff`` no longer applies the line disable patch.

@@ -55,6 +55,15 @@ built = "build/thp_top/views/thp_top_fast.lib"
 [decks]
 extra_rules = false
 
+# POWER GOAL
+# Six tiles at their goal save about 23.6 mW of release 1.1's 198.87 mW, the
+# top's own figure (typical corner, zero-delay activity, glitch power left
+# out). The timer carries about half the SRAM power, so this figure is
+# compared only with its own earlier values.
+[[goal]]
+figure = "power_mw"
+max = 176
+
 # Sustained window of the workload run, after the coefficient load over APB
 [power]
 from_ns = "workload_start_ns"

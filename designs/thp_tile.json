@@ -71,7 +71,7 @@
   },
   "goal": {
     "figure": "cells",
-    "claimed": 20996
+    "claimed": 19389
   },
   "lineage": {
     "kind": "own",

@@ -165,11 +165,17 @@ schedule, which folds x2 and x3 into partial sums before T6). The tone index is
 copied at T6 and again at T12, and the valid bit has a separate pipeline to T13.
 The registers that hold u0 to u3 feed all multipliers.
 
-The tile clock is gated at its root by one clock gate whose test enable is
-``scan_en``. Its enable is ``disp_load`` OR any stage valid bit OR
-``res_valid``, so the gate stays open one edge past ``res_valid`` and that edge
-clears it. The tile has no ``test_mode`` port, because reset bypass happens at
-the top.
+Each tile register group that loads once or twice per tone (the input
+register, the T6 and T12 copies, ``u0`` to ``u3``, ``partial2``, ``partial3``,
+``y0`` to ``y2`` and the result register) has a clock gate of its own on the
+tile's ``clk`` pin, enabled by the stage valid bit (or ``disp_load``) that
+loads it, and no hold multiplexer. The tile schedule lists each group, its
+gate and its enable. The root gate clocks only what loads in most cycles
+(``stage_valid``, the multiplier stages and ``res_valid``). Its enable is
+``disp_load`` OR any stage valid bit OR ``res_valid``, so the gate stays open
+one edge past ``res_valid`` and that edge clears it. Every gate has
+``scan_en`` on its test enable. The tile has no ``test_mode`` port, because
+reset bypass happens at the top.
 
 Memories and coefficient access
 -------------------------------
@@ -209,7 +215,7 @@ A gate that closes on a stage whose valid bit is still high leaves that bit
 stuck and repeats the tone. Every valid and load bit therefore sits on the
 ungated clock or inside its own stage's enable (incoming valid OR own valid). In
 the top all valid bits are on the ungated clock, and in the tile the root enable
-covers the whole valid pipeline.
+covers the whole valid pipeline. The tile's group gates clock no valid bit.
 
 .. list-table::
    :header-rows: 1
@@ -251,19 +257,27 @@ covers the whole valid pipeline.
      - APB transfer or read-data copy
      - Handshake flops ungated on ``pclk``
    * - Tile root, one per tile
-     - Whole tile
+     - ``stage_valid``, multiplier stages, ``res_valid``
      - ``disp_load`` OR stage valid OR ``res_valid``
      - Covered by the enable
+   * - Tile groups, 13 per tile
+     - One register group each (tile schedule)
+     - ``disp_load`` or one or two stage valid bits
+     - None in the group
 
 All gates are ``thp_clock_gate`` around ``sg13g2_slgcp_1`` with the test enable
 on ``scan_en``, so they are all open in scan shift. At idle, what still toggles
 is the clock trunk up to the gates, the slot counter, the synchronizers and the
 clock pins of about 40 ungated valid, load and handshake flops.
 
-The tile root gate sits ahead of the tile tree, so its enable is checked against
-a clock about 2 ns earlier than the tile's flops see. Its enable paths
-(``disp_load`` from the pin, and the OR of the stage valid bits) must be kept
-short.
+The tile's gates sit ahead of their subtrees, so each enable is checked
+against a clock 0.5 to 1.0 ns earlier than the flops see. The enable paths
+(``disp_load`` from the pin, the OR of the stage valid bits, and each group's
+stage valid bit) must be kept short. Every gate is a sink of one upper tree at
+the same depth, and each branch is padded ahead of its gate until its flops'
+mean arrival matches the latest branch's, so the groups are clocked together
+with the root group. Each gate's clock arrives before the ``stage_valid`` flops
+that drive its enable, which keeps the gate's hold check.
 
 Clocks, resets and crossings
 ----------------------------
@@ -702,13 +716,24 @@ We split it into three parts:
      - Budget
    * - Top pin to the tile clock pins
      - 2.3 ns
-   * - Tile clock pin through its root gate to its flops
+   * - Tile clock pin through its gates to its flops
      - 2.0 ns
    * - Margin
      - 0.3 ns
 
 The tile tree is built and measured first, and the split is then fixed from
 measured figures.
+
+The tile's 14 gates (the root gate and 13 group gates) form one level of one
+balanced tree. Each gate is placed at the centre of the flops it clocks, the
+tree builder makes the subtree below each gate, and the tile's own script
+builds the upper tree from the ``clk`` pin, in which every gate is a sink at
+the same depth. Each branch is then padded with ``sg13g2_buf_2`` ahead of its
+gate until the mean arrival of its flops matches the latest branch's mean.
+Without the padding a 32-flop group, two buffer levels below its gate, is
+clocked about 0.5 ns before the 480-flop root group, five levels below its
+gate, which costs setup on the paths into the groups and hold on the paths out
+of them, and puts tile registers more than 300 ps off the mean (DR18).
 
 A stock tree builds about 0.8 ns per mm here. The farthest tile clock pin lies
 about 3.7 mm of trunk from the pin (1.35 mm down the clock channel, 1.83 mm east

@@ -151,5 +151,53 @@ are written at T13 and are not read inside the tile. ``res_tone`` and
 ``res_point`` load only with ``stage_valid[12]``, so they hold the last result
 while ``res_valid`` is low.
 
-All tile flops are on the gated root clock and have an asynchronous reset on
-``rst_n``. After reset every register reads 0, the result outputs included.
+Every register group that is written once or twice per tone has a clock gate
+of its own (``thp_clock_gate``) on the tile's ``clk`` pin. The gate's enable is
+the stage valid bit of the cycle before the write, or ``disp_load`` for the
+input register, and the group loads at every edge of its gated clock with no
+hold multiplexer. The group gates take ``clk`` directly and not the root gate's
+output, so there is one gate level between the ``clk`` pin and any flop.
+
+.. table:: Register groups and clock gates
+
+   ======== ========================== =================== ========================================== =======
+   Group    Registers                  Gate                Enable                                     Written
+   ======== ========================== =================== ========================================== =======
+   t0       ``t0_tone``, ``t0_point``, ``u_gate_t0``       ``disp_load``                              T0
+            ``t0_coef``
+   t6       ``t6_tone``, ``t6_b32``,   ``u_gate_t6``       ``stage_valid[5]``                         T6
+            ``t6_g0``, ``t6_g2``,
+            ``t6_g3``, ``t6_w2``,
+            ``t6_w3``
+   t12      ``t12_tone``               ``u_gate_t12``      ``stage_valid[11]``                        T12
+   u0       ``u0``                     ``u_gate_u0``       ``stage_valid[0]``                         T1
+   u1       ``u1``                     ``u_gate_u1``       ``stage_valid[3]``                         T4
+   u2       ``u2``                     ``u_gate_u2``       ``stage_valid[6]``                         T7
+   u3       ``u3``                     ``u_gate_u3``       ``stage_valid[9]``                         T10
+   partial2 ``partial2_i``,            ``u_gate_partial2`` ``stage_valid[4]``                         T5
+            ``partial2_q``
+   partial3 ``partial3_i``,            ``u_gate_partial3`` ``stage_valid[4]`` OR ``stage_valid[7]``   T5, T8
+            ``partial3_q``
+   y0       ``y0``                     ``u_gate_y0``       ``stage_valid[8]``                         T9
+   y1       ``y1``                     ``u_gate_y1``       ``stage_valid[7]``                         T8
+   y2       ``y2``                     ``u_gate_y2``       ``stage_valid[11]``                        T12
+   result   ``res_tone``,              ``u_gate_result``   ``stage_valid[12]``                        T13
+            ``res_point``
+   ======== ========================== =================== ========================================== =======
+
+A group's registers hold their value only while its gate is closed, so each
+enable must be high in exactly the cycles before the edges in the last column.
+``partial3`` keeps its source multiplexer, which takes the ``u_update1``
+difference when ``stage_valid[4]`` is high and the ``u_update0`` difference
+otherwise.
+
+The root gate ``u_root_gate`` clocks only the registers that load in most
+cycles: ``stage_valid``, the two register stages of each multiplier and
+``res_valid``. Its enable is ``disp_load`` OR any stage valid bit OR
+``res_valid``, so the valid pipeline is covered by its own enable. Every gate,
+the root gate included, has ``scan_en`` on its test enable, so scan shift
+clocks every flop. When the tile is idle every enable is low and every gate is
+closed.
+
+Every tile flop has an asynchronous reset on ``rst_n``, whichever gate clocks
+it. After reset every register reads 0, the result outputs included.

@@ -21,7 +21,10 @@ module thp_tile #(
   assign scan_out = '0;
 
   // CLOCK ROOT
-  // The gate stays open while res_valid is high so that one more edge clears it.
+  // The root gate clocks only the valid pipeline, the multiplier stages and
+  // res_valid. It stays open while res_valid is high so that one more edge
+  // clears it. The register groups have gates of their own, which take clk and
+  // not gated_clk to keep one gate level between the clk pin and any flop.
   logic [12:0] stage_valid;  // tone in flight at T0 to T12
   logic        clock_enable;
   logic        gated_clk;
@@ -48,13 +51,21 @@ module thp_tile #(
   logic [10:0]  t0_tone;
   logic [127:0] t0_point;
   logic [255:0] t0_coef;
+  logic         clk_t0;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  thp_clock_gate u_gate_t0 (
+    .clk         (clk),
+    .enable      (disp_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_t0)
+  );
+
+  always_ff @(posedge clk_t0 or negedge rst_n) begin
     if (!rst_n) begin
       t0_tone  <= '0;
       t0_point <= '0;
       t0_coef  <= '0;
-    end else if (disp_load) begin
+    end else begin
       t0_tone  <= disp_tone;
       t0_point <= disp_point;
       t0_coef  <= disp_coef;
@@ -111,8 +122,17 @@ module thp_tile #(
   logic [3:0]  t6_w2;
   logic [3:0]  t6_w3;
   logic [10:0] t12_tone;
+  logic        clk_t6;
+  logic        clk_t12;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  thp_clock_gate u_gate_t6 (
+    .clk         (clk),
+    .enable      (stage_valid[5]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_t6)
+  );
+
+  always_ff @(posedge clk_t6 or negedge rst_n) begin
     if (!rst_n) begin
       t6_tone <= '0;
       t6_b32  <= '0;
@@ -121,7 +141,7 @@ module thp_tile #(
       t6_g3   <= '0;
       t6_w2   <= '0;
       t6_w3   <= '0;
-    end else if (stage_valid[5]) begin
+    end else begin
       t6_tone <= t0_tone;
       t6_b32  <= b32;
       t6_g0   <= g0;
@@ -132,10 +152,17 @@ module thp_tile #(
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  thp_clock_gate u_gate_t12 (
+    .clk         (clk),
+    .enable      (stage_valid[11]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_t12)
+  );
+
+  always_ff @(posedge clk_t12 or negedge rst_n) begin
     if (!rst_n) begin
       t12_tone <= '0;
-    end else if (stage_valid[11]) begin
+    end else begin
       t12_tone <= t6_tone;
     end
   end
@@ -148,6 +175,7 @@ module thp_tile #(
   logic [31:0] line0_wrapped;
   logic [25:0] line0_unused_i;
   logic [25:0] line0_unused_q;
+  logic        clk_u0;
 
   thp_line_update u_line0 (
     .minuend_i    ({x0[15:0], ROUND_HALF}),
@@ -160,10 +188,17 @@ module thp_tile #(
     .wrapped      (line0_wrapped)
   );
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  thp_clock_gate u_gate_u0 (
+    .clk         (clk),
+    .enable      (stage_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_u0)
+  );
+
+  always_ff @(posedge clk_u0 or negedge rst_n) begin
     if (!rst_n) begin
       u0 <= '0;
-    end else if (stage_valid[0]) begin
+    end else begin
       u0 <= line0_wrapped;
     end
   end
@@ -355,50 +390,95 @@ module thp_tile #(
   );
 
   // PARTIAL SUMS
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  logic clk_partial2;
+  logic clk_partial3;
+  logic partial3_load;
+
+  thp_clock_gate u_gate_partial2 (
+    .clk         (clk),
+    .enable      (stage_valid[4]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_partial2)
+  );
+
+  always_ff @(posedge clk_partial2 or negedge rst_n) begin
     if (!rst_n) begin
       partial2_i <= '0;
       partial2_q <= '0;
-    end else if (stage_valid[4]) begin
+    end else begin
       partial2_i <= update0_difference_i;
       partial2_q <= update0_difference_q;
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  assign partial3_load = stage_valid[4] | stage_valid[7];
+
+  thp_clock_gate u_gate_partial3 (
+    .clk         (clk),
+    .enable      (partial3_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_partial3)
+  );
+
+  always_ff @(posedge clk_partial3 or negedge rst_n) begin
     if (!rst_n) begin
       partial3_i <= '0;
       partial3_q <= '0;
     end else if (stage_valid[4]) begin
       partial3_i <= update1_difference_i;
       partial3_q <= update1_difference_q;
-    end else if (stage_valid[7]) begin
+    end else begin
       partial3_i <= update0_difference_i;
       partial3_q <= update0_difference_q;
     end
   end
 
   // WRAPPED LINES
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  logic clk_u1;
+  logic clk_u2;
+  logic clk_u3;
+
+  thp_clock_gate u_gate_u1 (
+    .clk         (clk),
+    .enable      (stage_valid[3]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_u1)
+  );
+
+  always_ff @(posedge clk_u1 or negedge rst_n) begin
     if (!rst_n) begin
       u1 <= '0;
-    end else if (stage_valid[3]) begin
+    end else begin
       u1 <= update0_wrapped;
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  thp_clock_gate u_gate_u2 (
+    .clk         (clk),
+    .enable      (stage_valid[6]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_u2)
+  );
+
+  always_ff @(posedge clk_u2 or negedge rst_n) begin
     if (!rst_n) begin
       u2 <= '0;
-    end else if (stage_valid[6]) begin
+    end else begin
       u2 <= update0_wrapped;
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  thp_clock_gate u_gate_u3 (
+    .clk         (clk),
+    .enable      (stage_valid[9]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_u3)
+  );
+
+  always_ff @(posedge clk_u3 or negedge rst_n) begin
     if (!rst_n) begin
       u3 <= '0;
-    end else if (stage_valid[9]) begin
+    end else begin
       u3 <= update1_wrapped;
     end
   end
@@ -408,6 +488,9 @@ module thp_tile #(
   logic [31:0] y0;
   logic [31:0] y1;
   logic [31:0] y2;
+  logic        clk_y0;
+  logic        clk_y1;
+  logic        clk_y2;
 
   thp_gain_scale u_gain (
     .product_i (gain_product_i),
@@ -415,31 +498,54 @@ module thp_tile #(
     .scaled    (scaled)
   );
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  thp_clock_gate u_gate_y0 (
+    .clk         (clk),
+    .enable      (stage_valid[8]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_y0)
+  );
+
+  always_ff @(posedge clk_y0 or negedge rst_n) begin
     if (!rst_n) begin
       y0 <= '0;
-    end else if (stage_valid[8]) begin
+    end else begin
       y0 <= scaled;
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  thp_clock_gate u_gate_y1 (
+    .clk         (clk),
+    .enable      (stage_valid[7]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_y1)
+  );
+
+  always_ff @(posedge clk_y1 or negedge rst_n) begin
     if (!rst_n) begin
       y1 <= '0;
-    end else if (stage_valid[7]) begin
+    end else begin
       y1 <= scaled;
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  thp_clock_gate u_gate_y2 (
+    .clk         (clk),
+    .enable      (stage_valid[11]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_y2)
+  );
+
+  always_ff @(posedge clk_y2 or negedge rst_n) begin
     if (!rst_n) begin
       y2 <= '0;
-    end else if (stage_valid[11]) begin
+    end else begin
       y2 <= scaled;
     end
   end
 
   // RESULT REGISTER
+  logic clk_result;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
@@ -448,11 +554,18 @@ module thp_tile #(
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  thp_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (stage_valid[12]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_result)
+  );
+
+  always_ff @(posedge clk_result or negedge rst_n) begin
     if (!rst_n) begin
       res_tone  <= '0;
       res_point <= '0;
-    end else if (stage_valid[12]) begin
+    end else begin
       res_tone  <= t12_tone;
       res_point <= {scaled, y2, y1, y0};
     end

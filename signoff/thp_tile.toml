@@ -70,6 +70,11 @@ fails = "bench:run/test=workload,seed=1"
 patch = "tests/faults/tile_gate_strands_valid.patch"
 fails = "bench:run/test=gaps,seed=2"
 
+# DR18 group gate of y0 enabled one edge late
+[[fault]]
+patch = "tests/faults/tile_group_gate_late.patch"
+fails = "bench:run/test=workload,seed=1"
+
 # Scan chain of the final netlist skips one flop
 [[fault]]
 name = "scan_skip_flop"
@@ -85,3 +90,11 @@ build = "openroad -exit -no_init tests/faults/pin_north_edge.tcl"
 command = "openroad -exit -no_init -db build/thp_tile/2_place.odb scripts/check_floorplan.tcl"
 says = "FAIL every signal pin on the south edge"
 needs = ["build/thp_tile/2_place.odb"]
+
+# POWER GOAL
+# Release 1.2 gates each register group that loads once or twice per tone.
+# Each tile is to save about 4 mW of release 1.1's 21.43 mW (typical corner,
+# zero-delay activity of the workload, glitch power left out).
+[[goal]]
+figure = "power_mw"
+max = 17.5

@@ -20,6 +20,7 @@ corners=typ,slow,fast
 out=build/power
 threads=2
 limit_pct=15
+workload_max_mw=158           # mW, release 1.2 goal for both levels under the workload
 unannotated_max_pct=1
 
 while [ $# -gt 0 ]; do
@@ -32,6 +33,7 @@ while [ $# -gt 0 ]; do
         --corners) corners=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
         --threads) threads=$2; shift 2 ;;
+        --workload-max-mw) workload_max_mw=$2; shift 2 ;;
         *) fail "unknown option $1" ;;
     esac
 done
@@ -324,7 +326,10 @@ ratio=$(awk -v w="${figures[typ,workload,cells_mw]}" -v i="${figures[typ,idle,ce
             "of $(( figures[$corner,workload,top_pins] + figures[$corner,workload,tile_pins] ))"
     done
     echo "idle ${figures[typ,idle,cells_mw]} mW, workload ${figures[typ,workload,cells_mw]} mW, ratio ${ratio}% (limit ${limit_pct}%, typical corner)"
+    echo "workload ${figures[typ,workload,cells_mw]} mW of standard cells against the goal of at most $workload_max_mw mW (typical corner)"
 } >"$report"
 cat "$report"
 awk -v r="$ratio" -v limit="$limit_pct" 'BEGIN { exit !(r <= limit) }' || fail "idle power is ${ratio}% of the workload's"
+awk -v w="${figures[typ,workload,cells_mw]}" -v max="$workload_max_mw" 'BEGIN { exit !(w <= max) }' \
+    || fail "standard cells draw ${figures[typ,workload,cells_mw]} mW under the workload, over the goal of $workload_max_mw mW"
 echo "IDLE POWER PASS" | tee -a "$report"

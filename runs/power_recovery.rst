@@ -466,8 +466,177 @@ out in the plan.
 Release 1.2 under the workload
 ------------------------------
 
-The same tables for release 1.2's layout, from the same script and bench,
-follow here once 1.2 is built.
+Run power-1.2 took the final netlists and extractions of tile-be-15 and
+top-be-14 (commit 901401e, the top with flow changes not yet committed) and
+the activity of the idle power script's own run on them (power-1.2-1), over
+the same workload window of 4,160 cycles and at the same corners. The level
+totals agree with that run's report within 0.1%. Release 1.2 is built but not
+released, so these are working figures. The name tables gained the tile's
+group gates and its upper tree (``clock_root``, ``clock_branch_*``,
+``clock_pad_*``), which count with the clock tree, and the ``stage_valid``
+flops that synthesis names after the gate enables they drive
+(``u_gate_y0.enable``), which count with the valid pipeline.
+
+One tile, mean of the six, typical corner (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 1.1
+     - 1.2
+     - Change
+   * - Input and T6/T12 copy registers
+     - 2.697
+     - 1.679
+     - −1.018
+   * - Multipliers
+     - 9.819
+     - 9.885
+     - +0.066
+   * - Line updates
+     - 1.740
+     - 1.360
+     - −0.380
+   * - Gain scaling
+     - 0.595
+     - 0.443
+     - −0.152
+   * - Result registers
+     - 0.681
+     - 0.287
+     - −0.394
+   * - Valid pipeline and root gate
+     - 0.101
+     - 0.109
+     - +0.008
+   * - Clock tree (with the group gates in 1.2)
+     - 5.823
+     - 3.372
+     - −2.451
+   * - Tile total
+     - 21.459
+     - 17.138
+     - −4.321
+   * - Tile total, fast corner
+     - 26.314
+     - 20.971
+     - −5.343
+
+By group, one tile, typical corner: clock 5.828 to 3.376 mW, sequential
+7.262 to 5.772, combinational 8.365 to 7.986, leakage 0.004 to 0.004. The six
+tiles lie between 17.060 and 17.244 mW.
+
+Top level, own standard cells, typical corner (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 1.1
+     - 1.2
+     - Change
+   * - Input stage
+     - 4.484
+     - 4.419
+     - −0.065
+   * - Coefficient access and capture
+     - 5.412
+     - 5.377
+     - −0.035
+   * - Dispatch register and bank select
+     - 13.055
+     - 11.898
+     - −1.157
+   * - Dispatch bus to the tiles
+     - 14.667
+     - 14.289
+     - −0.378
+   * - Collector
+     - 5.056
+     - 5.138
+     - +0.082
+   * - APB slave and register file
+     - 0.024
+     - 0.022
+     - −0.002
+   * - Line mask and line enable
+     - 0.178
+     - 0.067
+     - −0.111
+   * - Reset and enable synchronizers
+     - 0.035
+     - 0.035
+     - 0
+   * - Clock trunk and leaves
+     - 9.214
+     - 9.296
+     - +0.082
+   * - Scan-only cells
+     - 0.121
+     - 0.069
+     - −0.052
+   * - Top total
+     - 52.248
+     - 50.611
+     - −1.637
+   * - Top total, fast corner
+     - 60.514
+     - 58.576
+     - −1.938
+
+By group, top, typical corner: clock 9.260 to 9.342 mW, sequential 12.291 to
+12.496, combinational 30.690 to 28.766, leakage 0.007 to 0.007. The top's RTL
+did not change for power. Its 1.6 mW come from the layout built again from
+RTL: the line mask is synthesized into the dispatch stage where release 1.1's
+ECO had added 240 gates and their buffer trees beside the placed dispatch
+array, and the dispatch and capture registers sit in a smaller outline.
+
+Whole block (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1, typical
+     - 1.2, typical
+     - 1.2, fast
+   * - Standard cells of both levels
+     - 181.003
+     - 153.436
+     - 184.405
+   * - SRAMs, edge-counted
+     - 36.306
+     - 36.306
+     - 49.186
+   * - SRAMs as the timer gives them
+     - 18.032
+     - 18.032
+     - 25.618
+   * - Standard cells and edge-counted SRAMs
+     - 217.309
+     - 189.742
+     - 233.591
+   * - Idle, standard cells
+     - 2.402 (1.33%)
+     - 3.712 (2.42%)
+     - 4.557 (2.47%)
+
+Idle power rises by 1.3 mW because each tile's upper tree, 58 buffers from
+the ``clk`` pin to its 14 gates, runs in every cycle (tile idle 0.057 mW in
+1.1, 1.615 mW in 1.2 for the six). The ratio stays far inside the 15%.
+
+Against the goals: each tile at 17.060 to 17.244 mW against 17.5 mW, and the
+standard cells at 153.436 mW against 158 mW, from the power script. The
+sign-off figures at both levels come from their own runs (the run records of
+sign-off). The fast-corner figures stand beside the typical ones above, and
+every figure is zero-delay activity without glitch power.
+
+The top was not changed for power in this release. The dispatch bus
+(14.289 mW in 1.2) is the one unit that the table shows with more than 1 mW
+to recover, about 7 mW by the estimate above. That change puts holding gates
+on the dispatch hop, which is timed flat for hold at the fast corner, and it
+was not tried. The goals are met without it.
 
 Checks of the script
 --------------------
@@ -506,12 +675,24 @@ corner:
      - ``BREAKDOWN ERROR units of top add up to 52.126879 mW, its total is
        52.247869 mW``
 
+Goal of the standard cells
+--------------------------
+
+The idle power script now also holds the standard cells of both levels under
+the workload to at most 158 mW at the typical corner. Run power-goal-1.1 took
+release 1.1's final netlists and extractions with the main line's design file
+and bench (release 1.1's function folded in), at the typical corner only. The
+gate-level workload gave release 1.1's figure again and the script failed on
+it, as it must::
+
+    idle 2.401509 mW, workload 181.003266 mW, ratio 1.33% (limit 15%, typical corner)
+    workload 181.003266 mW of standard cells against the goal of at most 158 mW (typical corner)
+    IDLE POWER FAIL standard cells draw 181.003266 mW under the workload, over the goal of 158 mW
+
 Not run or not checked
 ----------------------
 
 - The slow corner was not run. The script takes it with ``--corners``.
-- The name tables follow release 1.1's netlists. 1.2's new registers and gates
-  stop the script until their names join a table.
 - The recovery figure of the dispatch bus is an estimate from this table. It
   has not been tried on a layout.
 - The run did not go through make or sign-off.

@@ -70,7 +70,7 @@ fails = "bench:run/test=workload,seed=1"
 patch = "tests/faults/tile_gate_strands_valid.patch"
 fails = "bench:run/test=gaps,seed=2"
 
-# DR18 group gate of y0 enabled one edge late
+# Group gate of y0 enabled one edge late (release 1.2 review, lesser points)
 [[fault]]
 patch = "tests/faults/tile_group_gate_late.patch"
 fails = "bench:run/test=workload,seed=1"

@@ -16,7 +16,9 @@ foreach corner $corners {
 # put four pins up to 0.031 ns over the slow corner's slew limit (run top-be-4).
 # The timer counts antenna diodes as loads, and sign-off does not, so each
 # fanout violator in the report is counted again without its diodes (two nets
-# of run top-be-8 were over the limit only with their diodes).
+# of run top-be-8 were over the limit only with their diodes). The report
+# leaves the slack column empty for a fanout of one over the limit (run
+# top-be-13), so the slack is optional.
 proc fanout_violations {} {
   utl::teeStringBegin
   report_check_types -max_fanout -violators
@@ -24,7 +26,7 @@ proc fanout_violations {} {
   set count 0
   set read 0
   foreach line [split $report "\n"] {
-    if {![regexp {^(\S+)\s+([0-9]+)\s+([0-9]+)\s+-?[0-9]+ \(VIOLATED\)} $line -> pin limit fanout]} {
+    if {![regexp {^(\S+)\s+([0-9]+)\s+([0-9]+)\s+(?:-?[0-9]+\s+)?\(VIOLATED\)} $line -> pin limit fanout]} {
       continue
     }
     incr read

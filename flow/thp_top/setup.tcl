@@ -7,9 +7,9 @@ set tile_pattern {tile\[([0-9])\]\.u_tile}
 # FLOORPLAN
 # Top utilization counts standard cells plus SRAM and tile outlines over the core.
 set target_utilization 0.52
-# The core was fixed at RTL freeze from the placed cell area of run top-pl-7,
-# with scan, port buffers and repair.
-set placed_cell_area 303638.0
+# The core was fixed at the release 1.2 RTL freeze from the placed cell area of
+# run top-be-10 (new tile outline), with scan, port buffers and repair.
+set placed_cell_area 298585.0
 set die_margin 40.32         ;# core to die, holds the supply ring
 set macro_margin 10.08       ;# macros to the core edge
 set sram_channel 120.0       ;# pin edge to pin edge
@@ -58,14 +58,14 @@ set scan_column_width 30.24  ;# um, chains run up and down columns this wide
 set legalize_reach {800 800}  ;# um, half a tile plus margin
 
 # CLOCK TREE
-# The top's leaves are padded to the mean insertion of the routed tile, 1.413 ns
-# at the slow corner in run tile-be-8, so that top flops and tile flops see clk
+# The top's leaves are padded to the mean insertion of the routed tile, 1.411 ns
+# at the slow corner in run tile-be-15, so that top flops and tile flops see clk
 # together.
 set trunk_buffer sg13g2_buf_16
 set trunk_step 560.0         ;# um, longest trunk segment
 set leaf_buffer sg13g2_buf_8
 set pad_buffer sg13g2_buf_2
-set tile_insertion 1.413
+set tile_insertion 1.411
 set branch_gap 200.0         ;# um, splits a gated net between SRAM channels
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cluster_size 8

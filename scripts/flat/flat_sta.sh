@@ -10,6 +10,8 @@ usage: scripts/flat/flat_sta.sh [options]
   --top-parasitics PREFIX  PREFIX.slow.spef and PREFIX.fast.spef, default build/thp_top/parasitics/5_final
   --tile-parasitics PREFIX default build/thp_tile/parasitics/5_final
   --constraints DIR        thp_top.func.sdc and thp_top.shift.sdc, default constraints
+  --cell-liberty DIR       standard-cell Liberty folder, default the flow's,
+                           $FLOW_HOME/platforms/ihp-sg13g2/lib
   --cap NS                 insertion delay cap, default 4.6 (the specification's)
   --jobs N                 sessions at a time, default 2
   --timeout SECONDS        per session, default 3600
@@ -25,6 +27,8 @@ tile_netlist=build/thp_tile/final/thp_tile.v
 top_parasitics=build/thp_top/parasitics/5_final
 tile_parasitics=build/thp_tile/parasitics/5_final
 constraints=constraints
+flow_liberty=${FLOW_HOME:-}/platforms/ihp-sg13g2/lib
+cell_liberty=$flow_liberty
 cap=4.6
 jobs=2
 timeout=3600
@@ -38,6 +42,7 @@ while [ $# -gt 0 ]; do
         --top-parasitics) top_parasitics=$2; shift 2 ;;
         --tile-parasitics) tile_parasitics=$2; shift 2 ;;
         --constraints) constraints=$2; shift 2 ;;
+        --cell-liberty) cell_liberty=$2; shift 2 ;;
         --cap) cap=$2; shift 2 ;;
         --jobs) jobs=$2; shift 2 ;;
         --timeout) timeout=$2; shift 2 ;;
@@ -79,7 +84,8 @@ run_session() {
     FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_CHECKS=${checks//,/ } \
     FLAT_TOP_NETLIST=$top_netlist FLAT_TILE_NETLIST=$tile_netlist \
     FLAT_TOP_SPEF=$top_parasitics.$corner.spef FLAT_TILE_SPEF=$tile_parasitics.$corner.spef \
-    FLAT_SDC=$constraints/thp_top.$mode.sdc FLAT_INSERTION_CAP=$cap FLAT_DEVELOPMENT=$development \
+    FLAT_SDC=$constraints/thp_top.$mode.sdc FLAT_CELL_LIBERTY=$cell_liberty \
+    FLAT_INSERTION_CAP=$cap FLAT_DEVELOPMENT=$development \
         timeout "$timeout" sta -no_init -no_splash -exit scripts/flat/session.tcl \
         >"$out/${mode}_$corner.log" 2>&1
     echo $? >"$out/${mode}_$corner.rc"
@@ -107,6 +113,7 @@ report=$out/flat_sta.rpt
     [ "$development" = 1 ] && echo "DEVELOPMENT RUN: A MISSING TOP SPEF IS ALLOWED AND THE TOP'S ANNOTATION IS NOT JUDGED"
     echo "top $top_netlist, $top_parasitics.CORNER.spef"
     echo "tile $tile_netlist, $tile_parasitics.CORNER.spef"
+    echo "standard cells $cell_liberty"
     for session in $sessions; do
         IFS=: read -r corner mode checks <<<"$session"
         log=$out/${mode}_$corner.log
@@ -139,6 +146,7 @@ report=$out/flat_sta.rpt
         note=
         [ -n "$only" ] && note=" (ONLY $only)"
         [ "$development" = 1 ] && note="$note (DEVELOPMENT RUN, NOT A SIGN-OFF RESULT)"
+        [ "$cell_liberty" != "$flow_liberty" ] && note="$note (CELLS FROM $cell_liberty)"
         echo "FLAT TIMING PASS$note"
     else
         echo "FLAT TIMING FAIL"

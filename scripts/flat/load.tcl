@@ -32,7 +32,7 @@ proc path_line {path_end} {
 }
 
 # SETTINGS
-foreach name {FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_TILE_NETLIST FLAT_TOP_SPEF FLAT_TILE_SPEF FLAT_SDC} {
+foreach name {FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_TILE_NETLIST FLAT_TOP_SPEF FLAT_TILE_SPEF FLAT_SDC FLAT_CELL_LIBERTY} {
     if {![info exists ::env($name)]} {
         fail "$name is not set, run scripts/flat/flat_sta.sh"
     }
@@ -51,7 +51,8 @@ if {$top_spef eq "" || ![file exists $top_spef]} {
 set summary {}
 
 # LIBERTY OF THE CORNER
-# The SRAM view is the kit's own, as in the flow.
+# Standard cells from the folder that the driver names, the SRAM view from
+# the kit as in the flow.
 set cell_libs {
     slow sg13g2_stdcell_slow_1p08V_125C
     fast sg13g2_stdcell_fast_1p32V_m40C
@@ -64,7 +65,7 @@ if {![dict exists $cell_libs $corner]} {
     fail "unknown corner $corner"
 }
 define_corners $corner
-read_liberty [readable $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/[dict get $cell_libs $corner].lib]
+read_liberty [readable $::env(FLAT_CELL_LIBERTY)/[dict get $cell_libs $corner].lib]
 set sram_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 read_liberty [readable $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram_master}_[dict get $macro_libs $corner].lib]
 

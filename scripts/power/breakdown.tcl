@@ -45,7 +45,9 @@ set names(top) {
     {^(u_(core|ready|apb)_reset_sync\.|u_core_flag_sync\.|u_enable_sync\.|enable_sync[[$])} sync
 }
 set names(tile) {
-    {^clkbuf_} clock
+    {^(clkbuf_|clock_(pad|branch)_|clock_root)} clock
+    {^u_gate_[a-z0-9]+\.enable[[$]} valid
+    {^u_gate_[a-z0-9]+\.u_gate$} clock
     {^(u_root_gate\.|(stage_valid|res_valid)[[$])} valid
     {^(t0_tone|t0_point|t0_coef|b10|b20|b21|b30|b31|b32|g[0-3]|line0_unused_[iq]|t6_[a-z0-9]+|t12_tone)[[$]} input
     {^(g_two\.|g_three\.|feedback[01]_product_[iq][[$])} multiplier

@@ -50,9 +50,40 @@ to the worst ``clk`` flop with 0.480 ns of skew over 10,842 flops (release
 415 cells, about 2% of the top's own. The standard cells of both levels draw
 181.00 mW under the workload and 2.40 mW idle at the typical corner (1.33%),
 against 180.31 and 2.31 mW in release 1.0, and sign-off's power of the top is
-198.87 mW (198.18 mW). The hand-off set of release 1.1 is built by ``make eco`` in
-``build/thp_top_eco/handoff/``, and its LEF and slow and fast Liberty are kept
-in ``models/release_1.1/``.
+198.87 mW (198.18 mW). The hand-off set of release 1.1 is built by ``make eco``
+at its release commit, in ``build/thp_top_eco/handoff/``, and its LEF and slow
+and fast Liberty are kept in ``models/release_1.1/``.
+
+Power recovery (release 1.2, built, not yet released)
+-----------------------------------------------------
+
+Release 1.2 lowers full-load power with the function, the clock, the pins and
+the pin order of release 1.1. It is a new base built from RTL, not an ECO,
+and it has not yet had its release run, so release 1.1 stays the signed-off
+release. The figures here are from working runs on the 1.2 layout (tile-be-15,
+top-be-14, flat-1.2-2 and power-1.2-1, commits 901401e and 4a6f69b).
+
+- Outline. The top is 3,888.00 x 2,763.18 um (10.74 mm², aspect 1.41), from
+  release 1.1's 3,951.36 x 2,816.10 um, so it fits 1.1's slot but is not a
+  drop-in abstract: the pins keep their edges and their order, and their
+  positions along each edge move with the outline. The LEF of 1.2 goes into
+  ``models/release_1.2/`` at its release.
+- Power. The standard cells of both levels draw 153.44 mW under the workload
+  at the typical corner (181.00 mW in 1.1), each tile 17.06 to 17.24 mW
+  (21.43 mW) and the top's own cells 50.61 mW (52.25 mW). At the fast corner
+  the cells draw 184.41 mW (218.40 mW). The SRAMs are unchanged at 36.31 mW
+  edge-counted (estimate). Idle rises from 2.40 to 3.71 mW, 2.42% of the
+  workload, because the tiles' upper clock trees now run in every cycle.
+  Figures are zero-delay activity and leave out glitch power.
+- Timing. Flat across both levels, setup is +0.466 ns and hold +0.067 ns at
+  every corner and mode (1.1: +0.492 and +0.081 ns). With the kit's own
+  Liberty revision 0.1.4 in place of the flow's 0.1.3, hold is +0.021 ns at
+  the fast corner.
+- Clock tree. Each tile has 14 gates at one depth of one balanced tree, with
+  a mean insertion of 1.411 ns at the slow corner (1.453 ns worst in 1.1), and
+  the top pads its leaves to that figure. Insertion is 3.048 ns from ``clk``
+  to the worst flop, with 0.454 ns of skew over 10,842 flops (1.1: 3.184 and
+  0.480 ns), and 1.754 ns on ``pclk``.
 
 Hand-off set
 ------------
@@ -124,7 +155,7 @@ Pins by edge
 ------------
 
 The die is 3,951.36 x 2,816.10 um, fixed at RTL freeze. Pin positions are
-those of the LEF of release-1.0 (``models/thp_top.lef``).
+those of the LEF of release-1.0 (``models/release_1.0/thp_top.lef``).
 
 .. list-table::
    :header-rows: 1

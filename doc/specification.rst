@@ -575,12 +575,15 @@ The plan took a tile of 16,000 cells as about 255,000 um² of cells with scan
 (flops in this kit all have a reset pin, so a flop without reset takes a tie
 cell, and scan takes a flop from about 49 to 64 um²).
 
-The outline was fixed at RTL freeze from the measured placed cell area, with
-scan flops, port buffers and repair (run tile-be-5): 279,855 um². At the tile
-utilization of 58% (standard cells over core) the core needs 482,509 um²,
-which we round to 1,447 sites of 0.48 um by 184 rows of 3.78 um. The core is
-694.56 x 695.52 um (57.9%), and with 10.08 um at the sides and 11.34 um at the
-top and bottom for pin access the die is 714.72 x 718.20 um.
+The outline is fixed at each RTL freeze from the measured placed cell area,
+with scan flops, port buffers and repair. At release 1.2's freeze that area
+is 262,640 um² (run tile-be-10, about 17,200 um² less than release 1.0's
+279,855 um² once the hold multiplexers left). At the tile utilization of 58%
+(standard cells over core) the core needs 452,827 um², which we round to
+1,403 sites of 0.48 um by 178 rows of 3.78 um. The core is 673.44 x
+672.84 um (58.0%), and with 10.08 um at the sides and 11.34 um at the top and
+bottom for pin access the die is 693.60 x 695.52 um. Release 1.0's outline
+was 694.56 x 695.52 um of core and 714.72 x 718.20 um of die.
 
 The spine-facing edge carries 547 pins (403 inputs and 144 outputs) on the
 vertical layers Metal2 and Metal4. Over 700 um that uses about one track in
@@ -610,15 +613,19 @@ outlines over the core area.
 
 The width follows from the west-to-east stack: 10 um to the core edge, the SRAM
 block of 4 x 336.46 um + 2 x 120 um + 20 um between the backs of the pairs
-(1,606 um), the 40 um clock channel, the tile block of 3 x 714.72 um + 2 x 30 um
-and 10 um at the east end. That gives a core 3,870.72 um wide.
+(1,606 um), the 40 um clock channel, the tile block of 3 x 693.60 um + 2 x 30 um
+and 10 um at the east end. That gives a core 3,807.36 um wide (3,870.72 um
+with release 1.0's tiles).
 
-The height was fixed at RTL freeze from the measured placed cell area of the
-top's own logic (run top-pl-7, 303,638 um²) and the outlines of the eight
-SRAMs (2,111,568 um²) and six frozen tiles (3,079,873 um²). At 52% the core
-needs 10.57 mm², so it is 2,732.94 um high (723 rows, 51.9%). With 40.32 um
-from core to die for the supply ring, the die is 3,951.36 x 2,816.10 um
-(11.13 mm², aspect 1.40).
+The height is fixed at each RTL freeze from the measured placed cell area of
+the top's own logic and the outlines of the eight SRAMs (2,111,568 um²) and
+six tiles. At release 1.2's freeze the top's cells take 298,585 um² (run
+top-be-10) and the tiles 2,894,477 um². At 52% the core needs 10.20 mm², so
+it is 2,680.02 um high (709 rows, 52.0%). With 40.32 um from core to die at
+the sides and 41.58 um at the top and bottom for the supply ring, the die is
+3,888.00 x 2,763.18 um (10.74 mm², aspect 1.41). Release 1.0's top was
+3,951.36 x 2,816.10 um (11.13 mm², aspect 1.40), from 303,638 um² of cells
+(run top-pl-7).
 
 Spine height
 ~~~~~~~~~~~~

@@ -309,6 +309,26 @@ that far.
      - 0 (incremental)
      - 0 markers (main rules)
      - 398,825 um2 top cells, 293,447 um2 tile cells
+   * - Release 1.2, tile with group clock gates at the new outline, balanced gate tree
+     - tile-be-15
+     - 901401e
+     - final, GDS and views
+     - +0.237 ns
+     - 0
+     - +0.030 ns
+     - 0
+     - 0 (router), 0 antenna
+     - 279,341 um2 tile cells
+   * - Release 1.2, top at the new outline, padded to tile-be-15
+     - top-be-14
+     - 901401e, flow changes committed in 4a6f69b
+     - final, GDS and hand-off views
+     - +0.449 ns
+     - 0
+     - +0.070 ns
+     - 0
+     - 0 (router), 0 antenna
+     - 391,907 um2 top cells
 
 Records:
 
@@ -324,3 +344,8 @@ Records:
 - :doc:`release_1.0` for release-1.0
 - :doc:`release_1.1` for release-1.1
 - :doc:`thp_top_eco` for the line disable ECO, eco-1 and eco-2
+- :doc:`power_recovery` for the power breakdowns power-1.1 and power-1.2 and
+  the goal check power-goal-1.1
+- :doc:`thp_tile_gating` for tile-be-10 to tile-be-15, release 1.2's tile
+- :doc:`thp_top_gating` for top-be-10 to top-be-14 and flat-1.2-1 to
+  flat-1.2-3, release 1.2's top

@@ -127,8 +127,9 @@ $(BUILD)/final/$(BLOCK).gds: $(BUILD)/final/gds.sha256
 		--out $@ 2>&1 | tee $(BUILD)/logs/gds.log
 
 # CLOCK TREE REPORT
-# Insertion from the clock pin to every flop at the slow corner, on the final
-# database with its extracted parasitics unless CLOCK_DB names another stage.
+# Insertion from the clock pin to every flop, and each clock gate's flops, at
+# the slow, typical and fast corners, on the final database with its extracted
+# parasitics unless CLOCK_DB names another stage.
 CLOCK_DB ?= $(BUILD)/final/$(BLOCK).odb
 CLOCK_BUDGET ?= 2.0
 clock_spef := $(if $(filter %/final/$(BLOCK).odb,$(CLOCK_DB)),-spef $(BUILD)/parasitics/5_final.slow.spef)

@@ -58,6 +58,21 @@ level, most of it in the Verilator builds of the gate-level benches.
      - c05de23
      - SIGNOFF PARTIAL (``--only``), 10 passed
      - none
+   * - tile-so-7
+     - ``thp_tile``, tile-be-15
+     - 10610c8 with the 1.2 tile sources that 901401e committed
+     - SIGNOFF FAIL, 29 passed
+     - record (six figures that release 1.2 moves)
+   * - tile-record-1.2
+     - ``thp_tile``, tile-be-15
+     - b70dea6
+     - not ended by the end of the session (size, placement, slack, routing, clocks passed)
+     - none so far
+   * - top-so-4
+     - ``thp_top``, top-be-14
+     - 901401e with the flow changes that 4a6f69b committed
+     - no verdict by the end of the session, 28 passed
+     - levels, lvs (one item), both for want of a passing tile run; rebuilt open
 
 tile-so-3
 ---------
@@ -220,3 +235,43 @@ bench,size,placement,routing,power,slack,exceptions,constrained,frozen,goals
 passed in 33 minutes (bench 16 of 16, power 198.87 mW with each tile at
 21.43 mW, setup +0.514 ns, hold +0.081 ns, goals 7 of 7), and its 18 figures
 are the ``thp_top-eco1`` rows of ``runs/signoff.csv``.
+
+tile-so-7, tile-record-1.2 and top-so-4
+---------------------------------------
+
+tile-so-7 is the whole tile configuration on release 1.2's tile. Every check
+but ``record`` passed in 3 h 32 min: timing at every corner and mode (setup
++0.252 ns, hold +0.028 ns at the fast corner, gate enables +0.419 ns),
+clocks (latency 1.344 ns, port skew 0.150 ns, clock-pin slew 49 ps), LVS,
+DRC (density not checked), antenna, grid, IR drop (0.099%), power (17.12 mW,
+within the goal of 17.5 mW), bench, gatesim, coverage and mutants (100% and
+100%), and faults (4 of 4; the fifth, y0's gate one edge late, was listed
+after the run began). ``record`` failed on the six figures that the change
+moves::
+
+    synth_cells      20,996 recorded, 19,389
+    cell_area_um2   293,447 recorded, 279,341
+    core_area_um2   483,080 recorded, 453,117
+    die_area_um2    513,312 recorded, 482,413
+    wire_length_um  774,849 recorded, 748,898
+    power_mw          21.43 recorded, 17.12
+
+tile-record-1.2 is ``signoff run signoff/thp_tile.toml --record --only
+size,placement,routing,power,goals,slack,clocks`` on the same layout, which
+renews those checks' rows of ``runs/signoff.csv``. Its power check had not
+ended when the session closed, so the record is not yet renewed.
+
+top-so-4 is the whole top configuration on release 1.2's top. It was started
+before tile-so-7 ended, to fit the session, so the LVS item inside the tile
+found no passing tile run and failed, as ``levels`` must too (tile-so-7 ended
+FAIL on ``record``). Its other checks passed: setup +0.466 ns and
+hold +0.067 ns at every corner and mode, equivalence and RTL (6 of 6 each),
+crossings, structure, routing, antenna, DRC (main rules), electrical, clocks,
+bench (16 of 16), gatesim (24 of 24), coverage and mutants (96.7% and 95.0%,
+survivors 7 and 102), and goals (4 of 4). Its power and IR drop counted each
+tile at 0 mW for the same reason (68.62 mW for the top's cells and the
+SRAMs), so neither figure is taken, and the goal of 176 mW is not yet judged.
+``rebuilt`` read the pending row of the time, before the models were
+written. ``faults`` and ``record`` had not ended when the session closed, so
+the run has no verdict. A second top run, started once tile-so-7 had ended,
+had not ended either.

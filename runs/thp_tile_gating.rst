@@ -191,7 +191,7 @@ tile-be-11 placed at a density of 0.65, as in 1.1, and global routing failed::
 
 All 91 congested gcells lay within 200 um of the west end of the south edge,
 behind the dispatch pins and the input register, where placed density ran
-from 70 to 94% in 50 um bins. The tile has 6% less core than 1.1 for about
+from 70 to 87% in 50 um bins. The tile has 6% less core than 1.1 for about
 the same wiring, since the removed multiplexers had only short local nets.
 Three probes were routed globally:
 
@@ -259,7 +259,7 @@ the slow corner. Cells and utilization exclude fill.
      - —
      - —
    * - tile-be-11
-     - global route, stopped at GRT-0116
+     - global route, stopped at GRT-0116 (first tree stopped in padding)
      - −0.004 ns (tree)
      - +0.037 ns (tree)
      - 1.476 ns (tree)
@@ -368,15 +368,91 @@ Against release 1.1
      - 774,849 um
      - 748,898 um
 
-The typical and fast figures of 1.1 come from the new report run on release
-1.1's routed tile. Hold is lower because the input register's D pins now come
-straight from the port buffers, where 1.1 had the hold multiplexer in front.
-The worst hold path is ``disp_coef[216]`` into ``g3[0]``, repaired to the
-margin of 0.03 ns at global route.
+The placed cell area and the typical and fast figures of 1.1 come from
+release 1.1's build of the same tile, the latter from the new report. Hold
+is lower because the input register's D pins now come straight from the port
+buffers, where 1.1 had the hold multiplexer in front. The worst hold path is
+``disp_coef[216]`` into ``g3[0]``, repaired to the margin of 0.03 ns at
+global route.
+
+Sign-off (tile-so-7)
+--------------------
+
+``signoff run signoff/thp_tile.toml -j 4`` on tile-be-15's final database,
+GDS and synthesis netlist ended::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 1876 s
+    FAIL  record       13 of 19 items passed, 0 s
+    SIGNOFF FAIL thp_tile (not signed off): 29 passed; failed: record; not applicable: frozen, macros, rebuilt, levels
+
+Every other check passed, bench (13 of 13), gatesim (20 of 20), coverage,
+mutants, equiv, rtl, lvs, drc, antenna, routing, slack (42 of 42),
+electrical, clocks and ir included. The configuration did not yet hold the
+fault with ``y0``'s gate one edge late, so faults ran four of the five now
+listed. The record check fails on the six figures that the release is meant
+to move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Recorded (1.1)
+     - tile-so-7
+   * - ``synth_cells``
+     - 20,996
+     - 19,389
+   * - ``cell_area_um2``
+     - 293,447
+     - 279,341
+   * - ``core_area_um2``
+     - 483,080
+     - 453,117
+   * - ``die_area_um2``
+     - 513,312
+     - 482,413
+   * - ``wire_length_um``
+     - 774,849
+     - 748,898
+   * - ``power_mw``
+     - 21.43
+     - 17.12
+
+Both goals pass: die area 482,413 um² (at most 513,400) and power 17.12 mW
+(at most 17.5). The power is the typical corner with zero-delay activity of
+the workload window, so glitch power is left out, and the report gives no
+fast-corner figure. By group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power
+     - 1.1 (tile-so-6)
+     - 1.2 (tile-so-7)
+   * - Clock
+     - 5.83 mW
+     - 3.38 mW
+   * - Sequential
+     - 7.27 mW
+     - 5.78 mW
+   * - Combinational
+     - 8.33 mW
+     - 7.96 mW
+   * - Total
+     - 21.43 mW
+     - 17.12 mW
+
+Sign-off's own timing: setup +0.252 ns (``rst_n`` recovery at ``g1[10]``),
+hold +0.028 ns at the fast corner (``disp_coef[216]`` to ``g3[0]``), the
+worst gating check +0.419 ns (``disp_load`` to ``u_root_gate`` GATE), clock
+latency 1.344 ns, port registers at most 0.150, 0.091 and 0.058 ns off the
+mean at the slow, typical and fast corners, and 49 ps of clock-pin slew at the
+typical corner. IR drop is 0.099%. The run took 3 h 32 min on a shared host.
 
 Open points
 -----------
 
-- The top pads its leaves to the tile's mean insertion, 1.413 ns in 1.1. The
-  new tile's mean is 1.411 ns at the slow corner, and the top has not been
-  rebuilt on it.
+- Hold at the fast corner is +0.028 ns, on the input register's D pins.
+- The tile's mean insertion is 1.411 ns at the slow corner (1.413 ns in
+  1.1), the figure that the top pads its leaves to.
+- The record's tile rows still hold release 1.1's figures.

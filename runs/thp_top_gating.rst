@@ -335,11 +335,6 @@ is the same with both revisions, ``in_point[71]`` into the input stage. The
 revision takes 29 ps and 46 ps of hold, inside the top's hold margin of
 0.07 ns.
 
-Sign-off
---------
-
-SIGNOFF_PLACEHOLDER
-
 Release 1.1 and release 1.2
 ---------------------------
 
@@ -389,12 +384,11 @@ Failed or unchecked
 - The route stage of top-be-12 rebuilt the tile's views from its placement
   after the routed tile's views had been written in the same folder, since
   ``PARTITION_DB`` writes to ``build/thp_tile/views``. top-be-13, without it,
-  wrote them again from the tile's final database. They equal the first set:
-  the SPEFs differ only in their date line.
+  wrote them again from the tile's final database. Of the first set only the
+  slow SPEF was kept for comparison, and the new one differs from it only in
+  its date line.
 - Timing at the tile boundary in top-be-10 to top-be-12 rests on views
   without the tile's clock tree (clock-to-output about 1.1 ns short), so
   top-be-12's extracted hold of −0.208 ns was not examined.
 - The trunk share to the tile pins was measured only on placement
   parasitics. Flat insertion covers it.
-- Top-level sign-off figures beyond those listed above are in the sign-off
-  section; the hand-off models in ``models/release_1.2/`` were not written.

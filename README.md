@@ -10,16 +10,58 @@ its own 50 MHz clock. The top level is `thp_top`.
 
 ![Routed top level: SRAMs in the west block, six tiles in the east block, the spine between the rows, TopMetal straps over all](runs/thp_top_route.png)
 
-## Main line: release 1.2 in progress (power recovery)
+## Release 1.2 in progress (power recovery)
 
-The main line holds release 1.1's function, folded in from the line disable
-patch: `LINE_ENABLE` and its handshake, the model, the cases, the bench, the
-specification and the interface are now ordinary sources, and the mask is
-synthesized in the RTL at the dispatch stage. The tile gains clock gates by
-register group for release 1.2 (architecture change "power recovery",
-`runs/power_recovery.rst`). The top and tile benches and their cases are
-fixed at release 1.1's while power is recovered. Release 1.2 is not yet built
-or signed off, so release 1.1 below stays the signed-off release.
+Release 1.2 lowers full-load power with the function, the clock and the pin
+order unchanged. Release 1.1's line disable is folded into the sources, so the
+main line builds it from RTL at both levels and the mask is synthesized at the
+dispatch stage. Each tile register group that loads once or twice per tone has
+its own clock gate and no hold multiplexer, and the gates form one balanced
+tree (DR18, `doc/tile_schedule.rst`). Both outlines were derived again from
+the measured areas at the new RTL freeze (DR21). The top and tile benches and
+their cases are held at release 1.1's while power is recovered
+(`runs/power_recovery.rst`, `runs/thp_tile_gating.rst`,
+`runs/thp_top_gating.rst`).
+
+Both levels are built to GDS and hand-off views, and the project's own checks
+pass on them, but release 1.2 has had no release run: no `make signoff
+RELEASE=1` from a fresh clone and no sign-off verdict with `--release`. It is
+not signed off, and release 1.1 below stays the signed-off release. The
+figures below come from working runs on commit 901401e with the top's flow
+changes that 4a6f69b then committed (tile-be-15, top-be-14, flat-1.2-2,
+power-1.2-1, power-1.2, tile-so-7, top-so-4), and from CI on 901401e. The working sign-off runs are listed in
+`runs/signoff_runs.rst`.
+
+| Target (specification, and release 1.2's goals) | Limit | Measured, release 1.2 working runs | Release 1.1 | Run |
+| --- | --- | --- | --- | --- |
+| Results against the reference model, with masks | bit-exact | top bench 16 of 16 items and tile 13 of 13 (the locked release 1.1 bench) | the same | CI on 901401e |
+| Symbol of 2048 tones, latency | at most 2048 and 25 cycles | 2048 and 18 cycles; 18 cycles on the final netlists of both levels together | 2048 and 18 | CI on 901401e, power-1.2-1 |
+| Tile power at sign-off (goal) | at most 17.5 mW | 17.12 mW typical (clock 3.38, sequential 5.78, combinational 7.96); goals check passes | 21.43 mW | tile-so-7 |
+| Top power at sign-off (goal) | at most 176 mW | not judged yet: top-so-4 counted each tile at 0 mW, since it began before tile-so-7 had written the tile's figure, and gave 68.62 mW for the top's cells and the SRAMs; with tile-so-7's 17.12 mW for each tile that sums to 171.34 mW (arithmetic, not sign-off's figure) | 198.87 mW | top-so-4 |
+| Standard cells of both levels under the workload (goal, power script) | at most 158 mW | 153.44 mW typical (top 50.61, six tiles 102.83, each 17.06 to 17.24); fast 184.41 mW; zero-delay activity, glitch power left out | 181.00 mW | power-1.2-1 |
+| SRAMs under the workload (estimate) | none | 36.31 mW edge-counted, 18.03 mW as the timer gives them (fast 49.19 and 25.62) | 36.31 and 18.03 | power-1.2-1 |
+| Idle power | at most 15% of workload | 3.71 mW, 2.42% (2.40% slow, 2.47% fast); the tiles' upper trees now run at idle | 1.33% | power-1.2-1 |
+| Tile cells | 32,000 (16,000 planned) | 19,389 at synthesis, 20,608 placed and routed | 20,996 and 22,086 | tile-be-15 |
+| Top's own cells | 20,000 (10,000 planned) | 20,737 placed and routed | 21,625 | top-be-14 |
+| Whole block, placed cells | about 106,000 (plan) | 6 x 20,608 + 20,737 = 144,385 | 154,141 | tile-be-15, top-be-14 |
+| Die areas | tile 513,400 um2, top 11,128,000 um2 | tile 482,413 um2 (693.60 x 695.52 um), top 10,743,244 um2 (3,888.00 x 2,763.18 um, aspect 1.41) | 513,312 and 11,127,425 um2 | tile-be-15, top-be-14 |
+| Utilization at RTL freeze | tile 58%, top 52% | tile 57.0% at global placement and 57.9% placed (15 of 15 items), top 51.3% and 52.0% (42 of 42 items) | 58.1% and 52.0% placed | tile-be-15, top-be-14 |
+| Tile setup and hold | slack at least 0 | +0.252 ns (slow) and +0.028 ns (fast), every corner and mode; gate enables +0.419 ns setup | +0.228 and +0.058 ns | tile-so-7 |
+| Top setup and hold | slack at least 0 | +0.466 ns (slow) and +0.067 ns (fast), every corner and mode | +0.514 and +0.081 ns | top-so-4 |
+| Flat setup and hold across both levels | slack at least 0 | setup +0.466 ns (slow), hold +0.067 ns (fast, both modes), dispatch hop +5.063 ns setup and +0.331 ns hold | +0.492 and +0.081 ns | flat-1.2-2 |
+| Flat hold with the kit's Liberty revision 0.1.4 | slack at least 0 | +0.021 ns (fast, both modes), dispatch hop +0.292 ns | not timed | flat-1.2-3 |
+| Clock insertion, pin to any flop | at most 4.6 ns | 3.048 ns flat, skew 0.454 ns over 10,842 flops; pclk 1.754 ns | 3.184 ns | flat-1.2-2 |
+| Tile insertion and registers off the mean (DR18) | 2.0 ns share, 300 ps | mean 1.411 ns, latest 1.498 ns, worst register 0.157 ns off the mean (slow; 0.095 typical, 0.061 fast) | 1.453 ns, 0.152 ns | tile-be-15 |
+| Reset recovery and removal (DR10) | slack at least 0 | +6.280 ns (slow) and +0.859 ns (fast) | +5.846 and +1.127 ns | flat-1.2-2 |
+| Clock slew and port registers | 150 ps typical, 300 ps off the mean | tile clock-pin slew 49 ps, port skew 0.150 ns; top clocks 16 of 16 items | 57 and 71 ps | tile-so-7, top-so-4 |
+| Slew, capacitance, fanout | no violation | 0 at both levels (electrical 19 of 19 each) | 0 | tile-so-7, top-so-4 |
+| Routing, DRC (main rules), LVS | no violation | 0 router and antenna violations at both levels; main rules 0 markers at both; LVS tile 8 of 8, top 11 of 12 (the twelfth takes the tile's own passing run, and top-so-4 started before tile-so-7 ended) | 0, 0, 11 of 11 | tile-so-7, top-so-4 |
+| TopMetal2 spacing (TM2.bR) | no violation | 0 of 94 polygons | 0 of 95 | top-be-14 |
+| Scan chains, shift simulation on the final netlists | every chain | tile 4 of 4 (1,470 flops), top 9 of 9 (11,428 flops) | the same | scan shift on tile-be-15 and top-be-14 |
+| Static IR drop | 3% in all (2.0% tile, 1.0% top) | tile 0.099%; the top's check passed in top-so-4 without the tiles' currents, so its figure is not taken | 0.1145% and 0.1087% | tile-so-7 |
+| Mutants and coverage, the design's own bench | 85% of 30, 70% of 20; 90% lines and branches | tile 100% and 100%, coverage 100% and 100% (tile-so-7); top 96.7% and 95.0%, coverage 100% and 99.3% (CI on 901401e), with two survivors listed under Status | 96.7% and 95.0% | tile-so-7, CI on 901401e |
+| Faults of this design | each caught | tile 4 of 4 in tile-so-7, which started before the fifth (y0's gate one edge late) was listed; that one fails every bench run in its own run | tile 4 of 4, top 6 of 6 | tile-so-7 |
+| Sign-off | SIGNOFF PASS at both levels with --release | not yet: tile-so-7 SIGNOFF FAIL on `record` alone (six figures that this release moves; the run tile-record-1.2 that renews them had not ended); top-so-4 had passed 28 checks and failed `levels` and one LVS item, both for want of a passing tile run, with `rebuilt` open (the models were written after it began), with `faults` and `record` still running at the end of the session | PASS at both | tile-so-7, top-so-4 |
 
 ## Rebuilding an earlier release
 
@@ -117,12 +159,22 @@ listed under Status.
 
 ## RTL freeze
 
-The RTL is frozen from commit edff548, where the outlines were derived from
+Release 1.2 is a new RTL freeze, from commit 901401e. Its outlines were
+derived from the measured placed cell areas as at release 1.0's freeze: the
+tile core is 673.44 x 672.84 um (58.0% from tile-be-10's 262,640 um2, die
+693.60 x 695.52 um) and the top core 3,807.36 x 2,680.02 um (52.0% from
+top-be-10's 298,585 um2 with the new tile outlines, die 3,888.00 x
+2,763.18 um, aspect 1.41), with 29.76 um channels between tiles
+(`runs/thp_tile_gating.rst`, `runs/thp_top_gating.rst`).
+
+Release 1.0's RTL was frozen from commit edff548, where the outlines were derived from
 the measured placed cell areas: the tile core is 694.56 x 695.52 um (57.9%,
 die 714.72 x 718.20 um) and the top core 3,870.72 x 2,732.94 um (51.9% at the
 floorplan, die 3,951.36 x 2,816.10 um, aspect 1.40) with 29.76 um channels
 between tiles. Later RTL changes need a reason from a report, a review or a
-failing test; there have been none. The derivation is in the specification
+failing test. The line disable of release 1.1 and the tile clock gating of
+release 1.2 are such changes, each from a reviewed plan (design review, DR14
+to DR21). The derivation is in the specification
 (Floorplan) and the runs in `runs/thp_tile_freeze.rst` and
 `runs/thp_top_cts.rst`.
 
@@ -215,42 +267,50 @@ netlist, per-corner SPEF and stand-alone SDC of each mode of a level in
 ## Status
 
 Closed: specification, interface, design review, reference model, RTL of both
-levels (frozen), testbenches, constraints, both levels through scan, clock
-tree, routing, the final stage's ECO, fill and GDS at the frozen outlines, the
-project's own checks (floorplan and grid targets, scan shift simulation, flat
-timing with insertion and reset recovery, power at every corner with idle
-ratio and gate-level latency, IR-drop sum, TopMetal2 spacing), the faults of
-this design, the hand-off set with stand-alone SDCs and the committed models,
-CI with coverage, release 1.0, and release 1.1 with the line disable ECO.
+levels, testbenches, constraints, both levels through scan, clock tree,
+routing, the final stage's ECO, fill and GDS, the project's own checks
+(floorplan and grid targets, scan shift simulation, flat timing with
+insertion and reset recovery, power at every corner with idle ratio,
+gate-level latency and the workload goal, the power breakdown by unit and
+group, IR-drop sum, TopMetal2 spacing), the faults of this design, the
+hand-off set with stand-alone SDCs and the committed models, CI with
+coverage, release 1.0, release 1.1 with the line disable ECO, the fold of
+release 1.1 into the main line, and release 1.2's tile clock gating, outlines
+and layouts of both levels with working sign-off runs.
 
-Open: the items in `tb/pending`. Open items stand there, not in
-`signoff/pending`, while the bench is locked, because the locked copy holds
-its own pending list and the command reads only one.
+Open: release 1.2's release run (`make signoff RELEASE=1` from a fresh clone,
+sign-off with `--release` at both levels, the hand-off models written into
+`models/release_1.2/`, `runs/release_1.2.rst`), and the items in
+`tb/pending`. Open items stand there, not in `signoff/pending`, while the
+bench is locked, because the locked copy holds its own pending list and the
+command reads only one.
 
 Left out or not run, and weaknesses, with reasons:
 
+- The top's power was not changed in release 1.2. The breakdown shows about
+  7 mW that holding the dispatch bus to the row without a tone could save
+  (estimate, `runs/power_recovery.rst`); it was not tried, since it puts
+  gates on the dispatch hop, and the goals are met without it.
+- The CI run's function checks build the locked release 1.1 bench four times
+  (bench and mutants at each level). A build takes 30 to 48 minutes on this
+  machine under load, so CI takes about 85 minutes, far over its aim of 20.
+- Two top mutants survive the locked release 1.1 bench (CI on 901401e):
+  the clock inverted at the CLK pin of one tile's `u_gate_y1` gate (survivor
+  7, new with the group gates), and `u_ready_reset_sync.stage[0]` stuck at 1
+  (survivor 102). The bench is held equal to its locked copy while power is
+  recovered, so no test can be added for them in this change. Both checks
+  still pass their bars.
+- The tile's hold margin at sign-off is +0.028 ns (fast corner), on the input
+  register's D pins, which now take the port buffers directly with no hold
+  multiplexer in front (tile-so-7).
 - The kit's extra DRC rules and the density rules at the release, which the
   command leaves out for a design of over 10,000 cells (both levels). The
-  top also sets `[decks] extra_rules = false` for its working runs. On an
-  earlier top layout (top-be-4, run top-so-2) five of the six extra decks
-  ended with 0 markers and the sixth ran for 80 minutes without finishing;
-  they have not run on release 1.0's top. On the ECO's GDS of release 1.1
-  they ran once in a working run (862 rules, 0 markers, density not checked).
-  The released tile passed them in tile-so-6.
+  top also sets `[decks] extra_rules = false` for its working runs. They have
+  not run on release 1.2's layouts. On the ECO's GDS of release 1.1 they ran
+  once in a working run (862 rules, 0 markers, density not checked).
 - The lock check read N/A in release 1.0's run, whose clone had no locked
   files beside it; release 1.1's run had them and the lock passed at both
   configurations.
-- Release 1.1's run starts the ECO's sign-off only when the tile's has ended
-  (35 minutes after the ECO's build), because the ECO's run reads the tile's
-  report part way and the tile's run empties it when it starts.
-- The ECO (`runs/thp_top_eco.rst`): global routing in its session counts only
-  the nets that it routes again, so its overflow of 0 says little, and
-  detailed routing is the check of congestion; the repair rounds of its
-  repair step have never run on a layout, since nothing needed repair; its
-  edit step adds buffers on four nets of the start while it repairs the new
-  nets (`runs/thp_top_eco.rst`); and its final
-  step repeats parts of the frozen `flow/thp_top/final.tcl` and
-  `scan_stitch.tcl`, which cannot be factored without changing release 1.0.
 - `scripts/power/idle_power.sh` makes the bench's `dut` port signals public
   for Verilator 5.046, whose tracing pass otherwise stops on the release 1.1
   gate-level bench; the workaround depends on the bench's structure.
@@ -262,14 +322,13 @@ Left out or not run, and weaknesses, with reasons:
   `scripts/power/idle_power.sh` (workload and idle, latency 18 cycles).
 - The flow and sign-off time the standard cells with the Liberty of the
   OpenROAD flow scripts' platform (revision 0.1.3). With the kit's own
-  revision 0.1.4, top-be-8 read −0.003 ns of hold at the fast corner; the
-  released top has not been timed with it.
+  revision 0.1.4, top-be-8 read −0.003 ns of hold at the fast corner, and
+  release 1.2's layouts read +0.021 ns flat at the fast corner (flat-1.2-3);
+  releases 1.0 and 1.1 have not been timed with it.
 - SRAM power and timing rest on the kit's SRAM models and are estimates; the
   kit's fast SRAM model is characterized at −55 C.
 - Reset recovery and removal are timed in functional mode only; in shift
   mode `test_mode` bypasses the synchronizer.
-- The top's trunk share of the insertion (1.801 ns) was last measured on
-  top-be-4's placement; the flat insertion of the release covers it.
 - Each tile's `res_valid` output fans out to the collector's select. In the
   released top its net has 2 to 53 pins (buffers and antenna diodes
   included) and the electrical check passes at the loads, but the tile's

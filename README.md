@@ -61,7 +61,7 @@ power-1.2-1, power-1.2, tile-so-7, top-so-4), and from CI on 901401e. The workin
 | Static IR drop | 3% in all (2.0% tile, 1.0% top) | tile 0.099%; the top's check passed in top-so-4 without the tiles' currents, so its figure is not taken | 0.1145% and 0.1087% | tile-so-7 |
 | Mutants and coverage, the design's own bench | 85% of 30, 70% of 20; 90% lines and branches | tile 100% and 100%, coverage 100% and 100% (tile-so-7); top 96.7% and 95.0%, coverage 100% and 99.3% (CI on 901401e), with two survivors listed under Status | 96.7% and 95.0% | tile-so-7, CI on 901401e |
 | Faults of this design | each caught | tile 4 of 4 in tile-so-7, which started before the fifth (y0's gate one edge late) was listed; that one fails every bench run in its own run | tile 4 of 4, top 6 of 6 | tile-so-7 |
-| Sign-off | SIGNOFF PASS at both levels with --release | not yet: tile-so-7 SIGNOFF FAIL on `record` alone (six figures that this release moves; the run tile-record-1.2 that renews them had not ended); top-so-4 had passed 28 checks and failed `levels` and one LVS item, both for want of a passing tile run, with `rebuilt` open (the models were written after it began), with `faults` and `record` still running at the end of the session | PASS at both | tile-so-7, top-so-4 |
+| Sign-off | SIGNOFF PASS at both levels with --release | not yet: tile-so-7 SIGNOFF FAIL on `record` alone (six figures that this release moves, renewed since by run tile-record-1.2); top-so-4 had passed 28 checks and failed `levels` and one LVS item, both for want of a passing tile run, with `rebuilt` open (the models were written after it began), with `faults` and `record` still running at the end of the session | PASS at both | tile-so-7, top-so-4 |
 
 ## Rebuilding an earlier release
 

@@ -73,6 +73,11 @@ level, most of it in the Verilator builds of the gate-level benches.
      - 901401e with the flow changes that 4a6f69b committed
      - no verdict by the end of the session, 28 passed
      - levels, lvs (one item), both for want of a passing tile run; rebuilt open
+   * - top-so-5
+     - ``thp_top``, top-be-14
+     - b70dea6
+     - SIGNOFF FAIL, 31 passed
+     - levels (tile-so-7 ended FAIL), record (six figures that release 1.2 moves)
 
 tile-so-3
 ---------
@@ -275,4 +280,7 @@ SRAMs), so neither figure is taken, and the goal of 176 mW is not yet judged.
 ``rebuilt`` read the pending row of the time, before the models were
 written. ``faults`` and ``record`` had not ended when the session closed, so
 the run has no verdict. A second top run, started once tile-so-7 had ended,
-had not ended either.
+ended after this paragraph was first written: top-so-5, SIGNOFF FAIL with
+31 checks passed and only ``levels`` and ``record`` failed. Its power is
+171.35 mW with each tile at 17.12 mW, within the goal of 176 mW, and its IR
+drop 0.108%; ``runs/thp_top_gating.rst`` gives its figures.

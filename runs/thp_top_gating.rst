@@ -335,6 +335,61 @@ is the same with both revisions, ``in_point[71]`` into the input stage. The
 revision takes 29 ps and 46 ps of hold, inside the top's hold margin of
 0.07 ns.
 
+Sign-off
+--------
+
+Run top-so-5 is ``signoff run signoff/thp_top.toml -j 8`` on top-be-14,
+started once tile-so-7 had written its report, at commit b70dea6 (models of
+release 1.2 in ``models/release_1.2/``). It took 2 h 34 min and ended::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail thp_tile: build/signoff/thp_tile/report.json says FAIL
+    FAIL  record       14 of 20 items passed, 0 s
+            fail core_area_um2: 1.0204e+07, recorded as 1.0578e+07 (within 2.12e+05)
+            fail die_area_um2: 1.0743e+07, recorded as 1.1127e+07 (within 2.23e+05)
+            fail excepted_endpoints: 2640, recorded as 2576 (within 0.02)
+            fail power_mw: 171.35, recorded as 198.29 (within 3.97)
+            fail synth_cells: 6937, recorded as 7237 (within 145)
+            fail wire_length_um: 6.3171e+06, recorded as 6.4693e+06 (within 1.29e+05)
+    SIGNOFF FAIL thp_top (not signed off): 31 passed; failed: levels, record; not applicable: frozen
+
+Every other check passed, ``rebuilt`` (3 of 3), LVS (11 of 11), DRC (main
+rules), antenna, routing, electrical (19 of 19), slack (39 of 39), clocks
+(16 of 16), power, IR drop, equivalence, bench, gatesim, coverage, mutants,
+faults (6 of 6) and goals (4 of 4) among them.
+
+- ``levels`` fails only because the tile's own run, tile-so-7, ended FAIL on
+  its ``record`` check.
+- ``record`` compares with the ``thp_top`` rows, which are release 1.0's. The
+  six figures are the ones that release 1.2 moves: the smaller outline, the
+  wire, the power, release 1.1's function in the RTL (fewer cells after
+  synthesis, and the line enable crossing's endpoints, 2,636 for
+  ``thp_top-eco1``).
+
+Figures of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, slow corner (func and shift)
+     - +0.466 ns and +20.466 ns
+   * - Hold, fast corner (func and shift)
+     - +0.067 ns and +0.067 ns
+   * - Clock latency and skew of the top's registers
+     - 2.800 ns, 0.341 ns; port skew 0.239 ns
+   * - Clock-pin slew at the typical corner
+     - 41 ps
+   * - Power at full load (typical, each tile at 17.12 mW)
+     - 171.35 mW, goal at most 176 mW
+   * - Static IR drop, top
+     - 0.108%
+   * - Die
+     - 10,743,244 um², goal at most 11,128,000 um²
+   * - Mutants caught, coverage
+     - 96.7% and 95.0% in control, lines 100% and branches 99.3%
+
 Release 1.1 and release 1.2
 ---------------------------
 
@@ -374,6 +429,12 @@ Release 1.1 and release 1.2
    * - Hold with the kit's Liberty
      - +0.052 ns
      - +0.021 ns
+   * - Sign-off setup and hold
+     - +0.514 ns, +0.081 ns
+     - +0.466 ns, +0.067 ns (top-so-5)
+   * - Sign-off power at full load
+     - 198.87 mW
+     - 171.35 mW (top-so-5)
    * - Global route
      - 0 overflow after 27 extra iterations
      - 0 overflow after 10

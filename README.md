@@ -29,7 +29,7 @@ RELEASE=1` from a fresh clone and no sign-off verdict with `--release`. It is
 not signed off, and release 1.1 below stays the signed-off release. The
 figures below come from working runs on commit 901401e with the top's flow
 changes that 4a6f69b then committed (tile-be-15, top-be-14, flat-1.2-2,
-power-1.2-1, power-1.2, tile-so-7, top-so-4), and from CI on 901401e. The working sign-off runs are listed in
+power-1.2-1, power-1.2, tile-so-7, top-so-5), and from CI on 901401e. The working sign-off runs are listed in
 `runs/signoff_runs.rst`.
 
 | Target (specification, and release 1.2's goals) | Limit | Measured, release 1.2 working runs | Release 1.1 | Run |
@@ -37,7 +37,7 @@ power-1.2-1, power-1.2, tile-so-7, top-so-4), and from CI on 901401e. The workin
 | Results against the reference model, with masks | bit-exact | top bench 16 of 16 items and tile 13 of 13 (the locked release 1.1 bench) | the same | CI on 901401e |
 | Symbol of 2048 tones, latency | at most 2048 and 25 cycles | 2048 and 18 cycles; 18 cycles on the final netlists of both levels together | 2048 and 18 | CI on 901401e, power-1.2-1 |
 | Tile power at sign-off (goal) | at most 17.5 mW | 17.12 mW typical (clock 3.38, sequential 5.78, combinational 7.96); goals check passes | 21.43 mW | tile-so-7 |
-| Top power at sign-off (goal) | at most 176 mW | not judged yet: top-so-4 counted each tile at 0 mW, since it began before tile-so-7 had written the tile's figure, and gave 68.62 mW for the top's cells and the SRAMs; with tile-so-7's 17.12 mW for each tile that sums to 171.34 mW (arithmetic, not sign-off's figure) | 198.87 mW | top-so-4 |
+| Top power at sign-off (goal) | at most 176 mW | 171.35 mW typical, each tile counted at 17.12 mW; goals check passes | 198.87 mW | top-so-5 |
 | Standard cells of both levels under the workload (goal, power script) | at most 158 mW | 153.44 mW typical (top 50.61, six tiles 102.83, each 17.06 to 17.24); fast 184.41 mW; zero-delay activity, glitch power left out | 181.00 mW | power-1.2-1 |
 | SRAMs under the workload (estimate) | none | 36.31 mW edge-counted, 18.03 mW as the timer gives them (fast 49.19 and 25.62) | 36.31 and 18.03 | power-1.2-1 |
 | Idle power | at most 15% of workload | 3.71 mW, 2.42% (2.40% slow, 2.47% fast); the tiles' upper trees now run at idle | 1.33% | power-1.2-1 |
@@ -47,7 +47,7 @@ power-1.2-1, power-1.2, tile-so-7, top-so-4), and from CI on 901401e. The workin
 | Die areas | tile 513,400 um2, top 11,128,000 um2 | tile 482,413 um2 (693.60 x 695.52 um), top 10,743,244 um2 (3,888.00 x 2,763.18 um, aspect 1.41) | 513,312 and 11,127,425 um2 | tile-be-15, top-be-14 |
 | Utilization at RTL freeze | tile 58%, top 52% | tile 57.0% at global placement and 57.9% placed (15 of 15 items), top 51.3% and 52.0% (42 of 42 items) | 58.1% and 52.0% placed | tile-be-15, top-be-14 |
 | Tile setup and hold | slack at least 0 | +0.252 ns (slow) and +0.028 ns (fast), every corner and mode; gate enables +0.419 ns setup | +0.228 and +0.058 ns | tile-so-7 |
-| Top setup and hold | slack at least 0 | +0.466 ns (slow) and +0.067 ns (fast), every corner and mode | +0.514 and +0.081 ns | top-so-4 |
+| Top setup and hold | slack at least 0 | +0.466 ns (slow) and +0.067 ns (fast), every corner and mode | +0.514 and +0.081 ns | top-so-5 |
 | Flat setup and hold across both levels | slack at least 0 | setup +0.466 ns (slow), hold +0.067 ns (fast, both modes), dispatch hop +5.063 ns setup and +0.331 ns hold | +0.492 and +0.081 ns | flat-1.2-2 |
 | Flat hold with the kit's Liberty revision 0.1.4 | slack at least 0 | +0.021 ns (fast, both modes), dispatch hop +0.292 ns | not timed | flat-1.2-3 |
 | Clock insertion, pin to any flop | at most 4.6 ns | 3.048 ns flat, skew 0.454 ns over 10,842 flops; pclk 1.754 ns | 3.184 ns | flat-1.2-2 |
@@ -55,13 +55,13 @@ power-1.2-1, power-1.2, tile-so-7, top-so-4), and from CI on 901401e. The workin
 | Reset recovery and removal (DR10) | slack at least 0 | +6.280 ns (slow) and +0.859 ns (fast) | +5.846 and +1.127 ns | flat-1.2-2 |
 | Clock slew and port registers | 150 ps typical, 300 ps off the mean | tile clock-pin slew 49 ps, port skew 0.150 ns; top clocks 16 of 16 items | 57 and 71 ps | tile-so-7, top-so-4 |
 | Slew, capacitance, fanout | no violation | 0 at both levels (electrical 19 of 19 each) | 0 | tile-so-7, top-so-4 |
-| Routing, DRC (main rules), LVS | no violation | 0 router and antenna violations at both levels; main rules 0 markers at both; LVS tile 8 of 8, top 11 of 12 (the twelfth takes the tile's own passing run, and top-so-4 started before tile-so-7 ended) | 0, 0, 11 of 11 | tile-so-7, top-so-4 |
+| Routing, DRC (main rules), LVS | no violation | 0 router and antenna violations at both levels; main rules 0 markers at both; LVS tile 8 of 8, top 11 of 11 | 0, 0, 11 of 11 | tile-so-7, top-so-5 |
 | TopMetal2 spacing (TM2.bR) | no violation | 0 of 94 polygons | 0 of 95 | top-be-14 |
 | Scan chains, shift simulation on the final netlists | every chain | tile 4 of 4 (1,470 flops), top 9 of 9 (11,428 flops) | the same | scan shift on tile-be-15 and top-be-14 |
-| Static IR drop | 3% in all (2.0% tile, 1.0% top) | tile 0.099%; the top's check passed in top-so-4 without the tiles' currents, so its figure is not taken | 0.1145% and 0.1087% | tile-so-7 |
+| Static IR drop | 3% in all (2.0% tile, 1.0% top) | tile 0.099%, top 0.108% | 0.1145% and 0.1087% | tile-so-7, top-so-5 |
 | Mutants and coverage, the design's own bench | 85% of 30, 70% of 20; 90% lines and branches | tile 100% and 100%, coverage 100% and 100% (tile-so-7); top 96.7% and 95.0%, coverage 100% and 99.3% (CI on 901401e), with two survivors listed under Status | 96.7% and 95.0% | tile-so-7, CI on 901401e |
 | Faults of this design | each caught | tile 4 of 4 in tile-so-7, which started before the fifth (y0's gate one edge late) was listed; that one fails every bench run in its own run | tile 4 of 4, top 6 of 6 | tile-so-7 |
-| Sign-off | SIGNOFF PASS at both levels with --release | not yet: tile-so-7 SIGNOFF FAIL on `record` alone (six figures that this release moves, renewed since by run tile-record-1.2); top-so-4 had passed 28 checks and failed `levels` and one LVS item, both for want of a passing tile run, with `rebuilt` open (the models were written after it began), with `faults` and `record` still running at the end of the session | PASS at both | tile-so-7, top-so-4 |
+| Sign-off | SIGNOFF PASS at both levels with --release | not yet: tile-so-7 SIGNOFF FAIL on `record` alone (six figures that this release moves, renewed since by run tile-record-1.2); top-so-5 SIGNOFF FAIL on `levels` (the tile's run ended FAIL) and `record` (six figures that 1.2 moves, the top's rows not yet renewed), 31 checks passed, faults 6 of 6 | PASS at both | tile-so-7, top-so-5 |
 
 ## Rebuilding an earlier release
 

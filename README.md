@@ -53,8 +53,8 @@ power-1.2-1, power-1.2, tile-so-7, top-so-5), and from CI on 901401e. The workin
 | Clock insertion, pin to any flop | at most 4.6 ns | 3.048 ns flat, skew 0.454 ns over 10,842 flops; pclk 1.754 ns | 3.184 ns | flat-1.2-2 |
 | Tile insertion and registers off the mean (DR18) | 2.0 ns share, 300 ps | mean 1.411 ns, latest 1.498 ns, worst register 0.157 ns off the mean (slow; 0.095 typical, 0.061 fast) | 1.453 ns, 0.152 ns | tile-be-15 |
 | Reset recovery and removal (DR10) | slack at least 0 | +6.280 ns (slow) and +0.859 ns (fast) | +5.846 and +1.127 ns | flat-1.2-2 |
-| Clock slew and port registers | 150 ps typical, 300 ps off the mean | tile clock-pin slew 49 ps, port skew 0.150 ns; top clocks 16 of 16 items | 57 and 71 ps | tile-so-7, top-so-4 |
-| Slew, capacitance, fanout | no violation | 0 at both levels (electrical 19 of 19 each) | 0 | tile-so-7, top-so-4 |
+| Clock slew and port registers | 150 ps typical, 300 ps off the mean | tile clock-pin slew 49 ps, port skew 0.150 ns; top clock-pin slew 41 ps, clocks 16 of 16 items | 57 and 71 ps | tile-so-7, top-so-5 |
+| Slew, capacitance, fanout | no violation | 0 at both levels (electrical 19 of 19 each) | 0 | tile-so-7, top-so-5 |
 | Routing, DRC (main rules), LVS | no violation | 0 router and antenna violations at both levels; main rules 0 markers at both; LVS tile 8 of 8, top 11 of 11 | 0, 0, 11 of 11 | tile-so-7, top-so-5 |
 | TopMetal2 spacing (TM2.bR) | no violation | 0 of 94 polygons | 0 of 95 | top-be-14 |
 | Scan chains, shift simulation on the final netlists | every chain | tile 4 of 4 (1,470 flops), top 9 of 9 (11,428 flops) | the same | scan shift on tile-be-15 and top-be-14 |

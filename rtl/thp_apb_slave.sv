@@ -89,9 +89,11 @@ module thp_apb_slave (
 
   // DECODE
   // Register accesses act in the setup cycle so that pready can be registered with no wait
-  // state. A command stays open through its access phase until its handshake ends.
+  // state. A command stays open through its access phase until its handshake ends. No access
+  // counts while the slave is held in reset, so the registers without reset take nothing then;
+  // an access whose setup phase ends in reset is taken at the first edge after the release.
   assign word_address    = apb_paddr[11:2];
-  assign transfer        = apb_psel && (!apb_penable || !apb_pready);
+  assign transfer        = apb_rst_n && apb_psel && (!apb_penable || !apb_pready);
   assign register_write  = transfer && apb_pwrite;
   assign known_operation = (apb_pwdata == 32'd1) || (apb_pwdata == 32'd2);
   assign command         = register_write && (word_address == COEF_CMD) && known_operation;

@@ -3,13 +3,19 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
+tile_jobs=${TILE_JOBS:-7}
 out=build/signoff_all
 mkdir -p "$out"
 source scripts/steps.sh
 
-release=()
+# RELEASE=1 applies the release bars; RECORD=1 writes each run's figures to
+# runs/signoff.csv, after a change that moves them.
+flags=()
 if [ "${RELEASE:-0}" = 1 ]; then
-    release=(--release)
+    flags+=(--release)
+fi
+if [ "${RECORD:-0}" = 1 ]; then
+    flags+=(--record)
 fi
 
 # TILE
@@ -18,7 +24,7 @@ fi
 step tile_build make final gds views BLOCK=thp_tile THREADS=4
 
 # The tile's sign-off runs beside the top's build, which takes eight threads.
-signoff run signoff/thp_tile.toml "${release[@]}" -j 5 --out build/signoff/thp_tile \
+signoff run signoff/thp_tile.toml "${flags[@]}" -j "$tile_jobs" --out build/signoff/thp_tile \
     >"$out/signoff_tile.log" 2>&1 &
 signoff_tile=$!
 
@@ -26,13 +32,8 @@ signoff_tile=$!
 step top_build make final gds BLOCK=thp_top THREADS=8
 step top_handoff make handoff BLOCK=thp_top THREADS=8
 
-# The top's run reads the tile's report for the levels check and the tiles'
-# power, and the tile's run empties that report when it starts, so the top's
-# run waits for it.
-collect signoff_tile "$signoff_tile"
-
 # OWN CHECKS
-# They read only the built files, so they run beside the top's sign-off.
+# They read only the built files, so they run beside the sign-off runs.
 own_checks() {
     passed=0
     failed=0
@@ -63,7 +64,12 @@ own_checks() {
 own_checks >"$out/own_checks.log" 2>&1 &
 own=$!
 
-step signoff_top signoff run signoff/thp_top.toml "${release[@]}" -j "$threads" --out build/signoff/thp_top
+# The top's run reads the tile's report for the levels check and the tiles'
+# power, and the tile's run empties that report when it starts, so the top's
+# run waits for it.
+collect signoff_tile "$signoff_tile"
+
+step signoff_top signoff run signoff/thp_top.toml "${flags[@]}" -j "$threads" --out build/signoff/thp_top
 collect own_checks "$own"
 grep -E '^(PASS|FAIL) ' "$out/own_checks.log"
 

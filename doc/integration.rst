@@ -26,8 +26,8 @@ behaviour (Dauphin-THP interface, Line enable and Line enable writes).
   With all bits set the block precodes exactly as release 1.0.
 - A write holds ``apb_pready`` low until the core has taken the value: four
   wait states with the handshake idle, six for the second of two writes back to
-  back, and at most twelve behind a resend after a reset. Every tone accepted
-  after the access completes uses the new mask.
+  back, and at most sixteen after a reset. Every tone accepted after the access
+  completes uses the new mask.
 - After either reset alone the block resends ``LINE_ENABLE`` to the core on its
   own and holds ``in_ready`` low until the core has it. ``in_ready`` then rises
   no later than the 21st ``clk`` edge after the reset ends (three in release
@@ -219,7 +219,8 @@ Insertion and skew are measured flat across both levels by
 4.6 ns. The SRAM clock pins see ``clk`` at 1.087 to 1.615 ns in the same run.
 
 The two clocks are asynchronous. Both must run whenever either reset is
-asserted.
+asserted. Outside resets either clock may stop, and a transfer between the
+clocks then waits for it.
 
 Port budgets
 ------------
@@ -273,8 +274,9 @@ Both resets are active low and may be asserted asynchronously. Each is
 synchronized inside the block, so no synchronizer is needed outside.
 
 - ``rst_n`` and ``presetn`` must each stay low for at least 200 ns, alone or
-  together. The longest chain that a reset must clear takes 80 ns
-  (Dauphin-THP specification, Minimum reset lengths).
+  together. The longest chain that a reset must clear, the enable chain after
+  ``rst_n`` falls, takes 100 ns (Dauphin-THP specification, Minimum reset
+  lengths).
 - At power-up, assert both together with both clocks running. The block needs
   no order between them.
 - Either reset may be applied alone later. A core reset drops the tones in
@@ -435,8 +437,9 @@ leaves ``COEF_RDATA`` unchanged.
 
 After an APB reset, ``CTRL.ENABLE`` is clear and must be set again, and in
 release 1.1 ``LINE_ENABLE`` is back at 0xF and must be written again if a line
-was disabled. ``COEF_TONE``
-and ``COEF_WDATA`` keep their contents, and the SRAM words are unchanged.
+was disabled. ``COEF_TONE`` and ``COEF_WDATA`` keep their contents. The SRAM
+words are unchanged, except that a write command cut by the reset may still
+have landed, whole, so software reads the word back or writes it again.
 
 Open weaknesses
 ---------------

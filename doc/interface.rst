@@ -146,7 +146,8 @@ traffic, so the stream sustains one tone per cycle. The source may drop
 
 ``out_tone`` and ``out_point`` hold the last tone's values between pulses. The
 core reset clears them to zero from the second ``clk`` edge after ``rst_n``
-falls.
+falls. A tone due at the first ``clk`` edge after ``rst_n`` falls gets no pulse
+but may still load ``out_tone`` and ``out_point``.
 
 Tone indices need not be ascending or distinct. The coefficient word of tone t
 is read from bank ``t[0]`` at row ``t[10:1]``.
@@ -265,9 +266,9 @@ until software first writes them.
      - Word bits ``[32i+31:32i]`` of the last completed read command
 
 A register write takes effect, and read data are registered, at the ``pclk``
-edge that ends the setup phase. Accesses to every register but ``COEF_CMD`` and
-writes to ``LINE_ENABLE`` complete without wait states. Writes to ``STATUS`` and ``COEF_RDATA`` are
-ignored. ``apb_pready`` and ``apb_pslverr`` are high only in the last cycle of
+edge that ends the setup phase. Every access completes without wait states
+except a write of 1 or 2 to ``COEF_CMD`` and a write to ``LINE_ENABLE``.
+Writes to ``STATUS`` and ``COEF_RDATA`` are ignored. ``apb_pready`` and ``apb_pslverr`` are high only in the last cycle of
 an access phase and low at every other time.
 
 With its bank free, a write command completes after four or five wait states
@@ -282,7 +283,7 @@ completed in the core, and then completes with OKAY and clears
 reset before the command completes, the access completes with ``apb_pslverr``
 high and sets ``STATUS.ABORTED``. An aborted read leaves ``COEF_RDATA`` as it
 was, and so does a read cut by ``presetn`` before ``apb_pready`` rises. A
-read cut by ``presetn`` in the cycle in which ``apb_pready`` is high may leave
+read cut by ``presetn`` in the cycle in which ``apb_pready`` is high leaves
 the new word in ``COEF_RDATA``, because the word is copied at the edge that
 raises ``apb_pready``. After an aborted command ``STATUS.BUSY`` reads 1 only
 while the APB side still sees an acknowledge that the core raised before its
@@ -401,8 +402,9 @@ Requests that meet
 Resets
 ------
 
-Both clocks must run while either reset is asserted. The SRAM contents are not
-cleared by either reset.
+Both clocks must run while either reset is asserted. Outside resets either
+clock may stop, and a transfer between the clocks then waits for it. The SRAM
+contents are not cleared by either reset.
 
 Edge counts across a clock domain or a synchronizer hold for an input that
 changes clear of the first stage's setup and hold window, as in zero-delay
@@ -438,7 +440,10 @@ simulation. In silicon one more edge can be taken.
      - The APB slave and its registers are reset at once (``COEF_TONE``,
        ``COEF_WDATA`` and ``COEF_RDATA`` keep their contents). ``apb_pready``
        stays low up to and including the second ``pclk`` edge after
-       ``presetn`` rises. ``STATUS.CORE_RESET`` takes its reset value and reads
+       ``presetn`` rises. A transfer whose setup phase ends at the first or
+       second ``pclk`` edge after ``presetn`` rises is taken at the third
+       edge, as if its setup phase ended there, and changes no register
+       before that edge. ``STATUS.CORE_RESET`` takes its reset value and reads
        1 in data registered up to the fourth ``pclk`` edge after ``presetn``
        rises, until the core state has been sampled again. A ``COEF_CMD``
        write in that time waits with ``apb_pready`` low and then proceeds as

@@ -357,7 +357,8 @@ input, capture and dispatch stages. The enable synchronizer keeps tracking
 ``CTRL.ENABLE`` through a core reset, which is how ``in_ready`` can rise at the
 third edge after the release. The holding registers keep their contents so that
 a reset of one side cannot turn a request in flight into a write of reset
-values.
+values. The APB slave counts no access while it is held in reset, so its
+holding registers take nothing then.
 
 Crossings
 ~~~~~~~~~

@@ -89,8 +89,11 @@ The monitors run in every test:
    * - ``reset_apb``
      - ``presetn`` in mid-traffic and in every ``pclk`` cycle of a write or a
        read, ``COEF_RDATA`` kept over a cut read, and a command held behind a
-       one-bank stream across ``presetn`` (DR4), with one line disabled again
-       after each ``presetn``
+       one-bank stream across ``presetn`` (DR4), a write to ``COEF_TONE`` or
+       each ``COEF_WDATA`` register whose setup phase ends at the first or
+       second ``pclk`` edge after ``presetn`` rises and which a second
+       ``presetn`` cuts (every register then holds its kept value), with one
+       line disabled again after each ``presetn``
    * - ``reset_random``
      - Both resets at their minimum length, alone and together, at random
        points of random commands and traffic, with one line disabled again
@@ -308,16 +311,6 @@ Not covered
 Open points in the specification
 --------------------------------
 
-- The slave copies ``COEF_RDATA`` at the edge that raises ``apb_pready``, one
-  edge before the master's completing edge. When ``presetn`` falls in that
-  last cycle, the transfer is cut on the bus, but ``COEF_RDATA`` already holds
-  the new word. The interface says that a read cut by ``presetn`` leaves
-  ``COEF_RDATA`` as it was. The bench requires this only when ``presetn``
-  falls before ``apb_pready`` rises, and does not check ``COEF_RDATA`` after
-  a later cut.
-- ``STATUS.BUSY`` is defined for a command that completes. Whether it is set
-  after a command that ends with ``apb_pslverr`` is not stated, so the bench
-  checks its set time only after OKAY.
 - The tile takes two tones only a multiple of 6 cycles apart, which is
   stricter than one load in 6 cycles. The top's slot counter keeps it, and the
   tile bench keeps the phase of its loads between resets.

@@ -224,14 +224,12 @@ ci: FORCE
 # FULL SIGN-OFF
 # Builds both levels to GDS, runs signoff on each and then the project's own
 # checks. It takes hours and runs outside CI. RELEASE=1 runs signoff with the
-# release bars, RECORD=1 writes the runs' figures to runs/signoff.csv, THREADS
-# sets the top sign-off's cores and TILE_JOBS the tile's.
+# release bars. THREADS sets the top sign-off's cores and TILE_JOBS the tile's.
 RELEASE ?= 0
-RECORD ?= 0
 TILE_JOBS ?= 7
 
 signoff: FORCE
-	THREADS=$(THREADS) TILE_JOBS=$(TILE_JOBS) RELEASE=$(RELEASE) RECORD=$(RECORD) bash scripts/full_signoff.sh
+	THREADS=$(THREADS) TILE_JOBS=$(TILE_JOBS) RELEASE=$(RELEASE) bash scripts/full_signoff.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -8,14 +8,12 @@ out=build/signoff_all
 mkdir -p "$out"
 source scripts/steps.sh
 
-# RELEASE=1 applies the release bars; RECORD=1 writes each run's figures to
-# runs/signoff.csv, after a change that moves them.
+# RELEASE=1 applies the release bars. A release compares its figures with
+# runs/signoff.csv, so after a change that moves them each level's figure
+# checks are first run with --record, on their own, and the file committed.
 flags=()
 if [ "${RELEASE:-0}" = 1 ]; then
     flags+=(--release)
-fi
-if [ "${RECORD:-0}" = 1 ]; then
-    flags+=(--record)
 fi
 
 # TILE

@@ -138,6 +138,23 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 
+# ELECTRICAL REPAIR AT GLOBAL ROUTE
+# The first electrical repair on the global route's parasitics runs outside an
+# incremental route and is legalized with the reach of every other stage, then
+# the design is routed again. Inside an incremental route the router legalizes
+# repair_design's buffers with the placer's default reach, which failed on four
+# wire buffers in the spine (DPL-0036) once the APB decode had changed.
+repair_design
+detailed_placement -max_displacement $legalize_reach
+optimize_mirroring
+global_connect
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "\nGLOBAL ROUTE AFTER ELECTRICAL REPAIR"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+
 # REPAIR AT GLOBAL ROUTE
 # Hold is repaired with the case on scan_en lifted, so that the shift paths
 # into the scan inputs are covered as well. Setup is repaired to a margin,
@@ -157,9 +174,6 @@ report_worst_slack -min -digits 3
 # top-be-7), so the case is lifted for the electrical repair as for hold.
 for {set round 1} {$round <= 4} {incr round} {
   global_route -start_incremental
-  if {$round == 1} {
-    repair_design
-  }
   repair_timing -setup -setup_margin $route_setup_margin -verbose
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $route_hold_margin -verbose

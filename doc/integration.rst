@@ -84,6 +84,11 @@ top-be-14, flat-1.2-2 and power-1.2-1, commits 901401e and 4a6f69b).
   the top pads its leaves to that figure. Insertion is 3.048 ns from ``clk``
   to the worst flop, with 0.454 ns of skew over 10,842 flops (1.1: 3.184 and
   0.480 ns), and 1.754 ns on ``pclk``.
+- APB. A transfer whose setup phase ends at the first or second ``pclk`` edge
+  after ``presetn`` rises changes no register before the third edge. Releases
+  1.0 and 1.1 let a write to ``COEF_TONE`` or a ``COEF_WDATA`` register that a
+  second ``presetn`` cuts in those cycles land, so software that wrote such a
+  register just before the second reset writes it again.
 
 Hand-off set
 ------------

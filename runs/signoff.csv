@@ -29,7 +29,7 @@ thp_top,exceptions,20
 thp_top,hold_slack_ns,0.08061
 thp_top,max_delays_ns,70
 thp_top,period_ns,10
-thp_top,power_mw,198.287
+thp_top,power_mw,171.36
 thp_top,setup_slack_ns,0.939526
 thp_top,synth_cells,6927
 thp_top,timed_endpoints,17336

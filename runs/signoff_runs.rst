@@ -284,3 +284,25 @@ ended after this paragraph was first written: top-so-5, SIGNOFF FAIL with
 31 checks passed and only ``levels`` and ``record`` failed. Its power is
 171.35 mW with each tile at 17.12 mW, within the goal of 176 mW, and its IR
 drop 0.108%; ``runs/thp_top_gating.rst`` gives its figures.
+
+Release 1.2's release build
+---------------------------
+
+The runs of release-1.2 (``runs/release_1.2.rst``) sign off both levels of
+the release build, on which the tile's layout equals tile-be-15's and the top
+carries the APB slave that counts no access while held in reset.
+
+The top's record rows were renewed in two runs of their own, since signoff
+writes the record only in a run without ``--release``. top-record-1.2a is
+``signoff run signoff/thp_top.toml --record --only
+size,placement,routing,slack,clocks,exceptions,constrained -j 4`` on the
+release build: all seven passed in 4 minutes (setup +0.940 ns, hold
++0.081 ns, 6,927 synthesized cells, wire 6.349e6 um, 3,302 excepted
+endpoints), and its 12 figures are the ``thp_top`` rows of those checks.
+The excepted endpoints rose from 2,640 (top-so-5 on top-be-14) with the
+same constraints; the cause was not traced. Paths from ``presetn`` reach 3
+endpoints (the APB reset synchronizer's two stages and its bypass
+multiplexer), read with ``find_timing_paths`` on the release build, so the
+reset port's bound does not account for the rise. top-record-1.2b is ``--record --only size,bench,power,goals``, run
+once the tile's sign-off had written its report, so that each tile counts
+with its own power.

@@ -54,36 +54,36 @@ against 180.31 and 2.31 mW in release 1.0, and sign-off's power of the top is
 at its release commit, in ``build/thp_top_eco/handoff/``, and its LEF and slow
 and fast Liberty are kept in ``models/release_1.1/``.
 
-Power recovery (release 1.2, built, not yet released)
------------------------------------------------------
+Power recovery (release 1.2)
+----------------------------
 
 Release 1.2 lowers full-load power with the function, the clock, the pins and
-the pin order of release 1.1. It is a new base built from RTL, not an ECO,
-and it has not yet had its release run, so release 1.1 stays the signed-off
-release. The figures here are from working runs on the 1.2 layout (tile-be-15,
-top-be-14, flat-1.2-2 and power-1.2-1, commits 901401e and 4a6f69b).
+the pin order of release 1.1. It is a new base built from RTL, not an ECO.
+Its release run ended SIGNOFF PASS at both levels, and release 1.2 is commit ab9da13. The figures here are from its release run
+(release-1.2, ``runs/release_1.2.rst``).
 
 - Outline. The top is 3,888.00 x 2,763.18 um (10.74 mm², aspect 1.41), from
   release 1.1's 3,951.36 x 2,816.10 um, so it fits 1.1's slot but is not a
   drop-in abstract: the pins keep their edges and their order, and their
-  positions along each edge move with the outline. The LEF of 1.2 goes into
-  ``models/release_1.2/`` at its release.
-- Power. The standard cells of both levels draw 153.44 mW under the workload
-  at the typical corner (181.00 mW in 1.1), each tile 17.06 to 17.24 mW
-  (21.43 mW) and the top's own cells 50.61 mW (52.25 mW). At the fast corner
-  the cells draw 184.41 mW (218.40 mW). The SRAMs are unchanged at 36.31 mW
-  edge-counted (estimate). Idle rises from 2.40 to 3.71 mW, 2.42% of the
+  positions along each edge move with the outline. The LEF and the slow and
+  fast Liberty of 1.2 are in ``models/release_1.2/``.
+- Power. The standard cells of both levels draw 153.43 mW under the workload
+  at the typical corner (181.00 mW in 1.1), each tile 17.12 mW at sign-off
+  (21.43 mW) and the top's own cells 50.63 mW (52.25 mW). At the fast corner
+  the cells draw 184.44 mW (218.40 mW). The SRAMs are unchanged at 36.31 mW
+  edge-counted (estimate). Idle rises from 2.40 to 3.67 mW, 2.39% of the
   workload, because the tiles' upper clock trees now run in every cycle.
   Figures are zero-delay activity and leave out glitch power.
-- Timing. Flat across both levels, setup is +0.466 ns and hold +0.067 ns at
+- Timing. Flat across both levels, setup is +0.940 ns and hold +0.081 ns at
   every corner and mode (1.1: +0.492 and +0.081 ns). With the kit's own
-  Liberty revision 0.1.4 in place of the flow's 0.1.3, hold is +0.021 ns at
+  Liberty revision 0.1.4 in place of the flow's 0.1.3, hold is +0.036 ns at
   the fast corner.
 - Clock tree. Each tile has 14 gates at one depth of one balanced tree, with
-  a mean insertion of 1.411 ns at the slow corner (1.453 ns worst in 1.1), and
-  the top pads its leaves to that figure. Insertion is 3.048 ns from ``clk``
-  to the worst flop, with 0.454 ns of skew over 10,842 flops (1.1: 3.184 and
-  0.480 ns), and 1.754 ns on ``pclk``.
+  a mean insertion of 1.411 ns at the slow corner (1.453 ns worst in 1.1; the
+  tree report of tile-be-15, whose layout the release rebuilt), and the top
+  pads its leaves to that figure. Insertion is 3.006 ns from ``clk``
+  to the worst flop, with 0.416 ns of skew over 10,842 flops (1.1: 3.184 and
+  0.480 ns), and 1.750 ns on ``pclk``.
 - APB. A transfer whose setup phase ends at the first or second ``pclk`` edge
   after ``presetn`` rises changes no register before the third edge. Releases
   1.0 and 1.1 let a write to ``COEF_TONE`` or a ``COEF_WDATA`` register that a

@@ -329,6 +329,16 @@ that far.
      - 0
      - 0 (router), 0 antenna
      - 391,907 um2 top cells
+   * - Release 1.2, both levels from RTL, the APB slave refusing access in reset, signoff --release
+     - release-1.2
+     - ab9da13 (steps and commits in ``release_1.2``)
+     - SIGNOFF PASS at ``thp_tile`` and ``thp_top`` (30 and 33 checks), own scripts 9 of 9
+     - +0.940 ns (top), +0.252 ns (tile)
+     - 0
+     - +0.081 ns (top), +0.028 ns (tile)
+     - 0
+     - 0 markers (main rules)
+     - 391,673 um2 top cells, 279,341 um2 tile cells
 
 Records:
 
@@ -349,3 +359,5 @@ Records:
 - :doc:`thp_tile_gating` for tile-be-10 to tile-be-15, release 1.2's tile
 - :doc:`thp_top_gating` for top-be-10 to top-be-14 and flat-1.2-1 to
   flat-1.2-3, release 1.2's top
+- :doc:`release_1.2` for release-1.2, its record runs and flat-1.2-4
+- :doc:`apb_reset_write` for the bench before and after the APB reset-window change

@@ -10,7 +10,7 @@ its own 50 MHz clock. The top level is `thp_top`.
 
 ![Routed top level: SRAMs in the west block, six tiles in the east block, the spine between the rows, TopMetal straps over all](runs/thp_top_route.png)
 
-## Release 1.2 in progress (power recovery)
+## Release 1.2 (power recovery)
 
 Release 1.2 lowers full-load power with the function, the clock and the pin
 order unchanged. Release 1.1's line disable is folded into the sources, so the
@@ -18,50 +18,58 @@ main line builds it from RTL at both levels and the mask is synthesized at the
 dispatch stage. Each tile register group that loads once or twice per tone has
 its own clock gate and no hold multiplexer, and the gates form one balanced
 tree (DR18, `doc/tile_schedule.rst`). Both outlines were derived again from
-the measured areas at the new RTL freeze (DR21). The top and tile benches and
-their cases are held at release 1.1's while power is recovered
-(`runs/power_recovery.rst`, `runs/thp_tile_gating.rst`,
+the measured areas at the new RTL freeze (DR21). The APB slave counts no
+access while it is held in reset, so `COEF_TONE` and the `COEF_WDATA`
+registers no longer take a write that a second `presetn` cuts in the first two
+`pclk` cycles after a release (`runs/apb_reset_write.rst`). The top and tile
+benches and their cases are the locked ones, release 1.1's with the directed
+case of that write (`runs/power_recovery.rst`, `runs/thp_tile_gating.rst`,
 `runs/thp_top_gating.rst`).
 
-Both levels are built to GDS and hand-off views, and the project's own checks
-pass on them, but release 1.2 has had no release run: no `make signoff
-RELEASE=1` from a fresh clone and no sign-off verdict with `--release`. It is
-not signed off, and release 1.1 below stays the signed-off release. The
-figures below come from working runs on commit 901401e with the top's flow
-changes that 4a6f69b then committed (tile-be-15, top-be-14, flat-1.2-2,
-power-1.2-1, power-1.2, tile-so-7, top-so-5), and from CI on 901401e. The working sign-off runs are listed in
-`runs/signoff_runs.rst`.
+Release 1.2 is commit ab9da13. Run release-1.2 built both levels from RTL in a
+fresh clone, with `build/` an empty folder and the locked limits beside the
+clone, and ran `signoff run --release` at both levels, the project's own
+checks and the IR-drop sum (`runs/release_1.2.rst`). Both levels ended
+SIGNOFF PASS: `thp_tile` with 30 checks passed and `thp_top` with 33, the
+lock compared and passed at each, with `tb/pending` empty, and the own checks
+passed 9 of 9. The steps ran one at a time rather than as one `make signoff
+RELEASE=1`, because signoff writes the record only in a run without
+`--release`: the top's record rows were renewed in two runs of their own on
+the release build, and the top's sign-off read them at its end. Every figure
+in the table comes from that run unless the row names another.
 
-| Target (specification, and release 1.2's goals) | Limit | Measured, release 1.2 working runs | Release 1.1 | Run |
+![Release 1.2's routed top: SRAMs in the west block, six tiles in the east block, the spine between the rows, TopMetal straps over all](runs/thp_top_release_1.2.png)
+
+| Target (specification, and release 1.2's goals) | Limit | Measured, release 1.2 | Release 1.1 | Run |
 | --- | --- | --- | --- | --- |
-| Results against the reference model, with masks | bit-exact | top bench 16 of 16 items and tile 13 of 13 (the locked release 1.1 bench) | the same | CI on 901401e |
-| Symbol of 2048 tones, latency | at most 2048 and 25 cycles | 2048 and 18 cycles; 18 cycles on the final netlists of both levels together | 2048 and 18 | CI on 901401e, power-1.2-1 |
-| Tile power at sign-off (goal) | at most 17.5 mW | 17.12 mW typical (clock 3.38, sequential 5.78, combinational 7.96); goals check passes | 21.43 mW | tile-so-7 |
-| Top power at sign-off (goal) | at most 176 mW | 171.35 mW typical, each tile counted at 17.12 mW; goals check passes | 198.87 mW | top-so-5 |
-| Standard cells of both levels under the workload (goal, power script) | at most 158 mW | 153.44 mW typical (top 50.61, six tiles 102.83, each 17.06 to 17.24); fast 184.41 mW; zero-delay activity, glitch power left out | 181.00 mW | power-1.2-1 |
-| SRAMs under the workload (estimate) | none | 36.31 mW edge-counted, 18.03 mW as the timer gives them (fast 49.19 and 25.62) | 36.31 and 18.03 | power-1.2-1 |
-| Idle power | at most 15% of workload | 3.71 mW, 2.42% (2.40% slow, 2.47% fast); the tiles' upper trees now run at idle | 1.33% | power-1.2-1 |
-| Tile cells | 32,000 (16,000 planned) | 19,389 at synthesis, 20,608 placed and routed | 20,996 and 22,086 | tile-be-15 |
-| Top's own cells | 20,000 (10,000 planned) | 20,737 placed and routed | 21,625 | top-be-14 |
-| Whole block, placed cells | about 106,000 (plan) | 6 x 20,608 + 20,737 = 144,385 | 154,141 | tile-be-15, top-be-14 |
-| Die areas | tile 513,400 um2, top 11,128,000 um2 | tile 482,413 um2 (693.60 x 695.52 um), top 10,743,244 um2 (3,888.00 x 2,763.18 um, aspect 1.41) | 513,312 and 11,127,425 um2 | tile-be-15, top-be-14 |
-| Utilization at RTL freeze | tile 58%, top 52% | tile 57.0% at global placement and 57.9% placed (15 of 15 items), top 51.3% and 52.0% (42 of 42 items) | 58.1% and 52.0% placed | tile-be-15, top-be-14 |
-| Tile setup and hold | slack at least 0 | +0.252 ns (slow) and +0.028 ns (fast), every corner and mode; gate enables +0.419 ns setup | +0.228 and +0.058 ns | tile-so-7 |
-| Top setup and hold | slack at least 0 | +0.466 ns (slow) and +0.067 ns (fast), every corner and mode | +0.514 and +0.081 ns | top-so-5 |
-| Flat setup and hold across both levels | slack at least 0 | setup +0.466 ns (slow), hold +0.067 ns (fast, both modes), dispatch hop +5.063 ns setup and +0.331 ns hold | +0.492 and +0.081 ns | flat-1.2-2 |
-| Flat hold with the kit's Liberty revision 0.1.4 | slack at least 0 | +0.021 ns (fast, both modes), dispatch hop +0.292 ns | not timed | flat-1.2-3 |
-| Clock insertion, pin to any flop | at most 4.6 ns | 3.048 ns flat, skew 0.454 ns over 10,842 flops; pclk 1.754 ns | 3.184 ns | flat-1.2-2 |
-| Tile insertion and registers off the mean (DR18) | 2.0 ns share, 300 ps | mean 1.411 ns, latest 1.498 ns, worst register 0.157 ns off the mean (slow; 0.095 typical, 0.061 fast) | 1.453 ns, 0.152 ns | tile-be-15 |
-| Reset recovery and removal (DR10) | slack at least 0 | +6.280 ns (slow) and +0.859 ns (fast) | +5.846 and +1.127 ns | flat-1.2-2 |
-| Clock slew and port registers | 150 ps typical, 300 ps off the mean | tile clock-pin slew 49 ps, port skew 0.150 ns; top clock-pin slew 41 ps, clocks 16 of 16 items | 57 and 71 ps | tile-so-7, top-so-5 |
-| Slew, capacitance, fanout | no violation | 0 at both levels (electrical 19 of 19 each) | 0 | tile-so-7, top-so-5 |
-| Routing, DRC (main rules), LVS | no violation | 0 router and antenna violations at both levels; main rules 0 markers at both; LVS tile 8 of 8, top 11 of 11 | 0, 0, 11 of 11 | tile-so-7, top-so-5 |
-| TopMetal2 spacing (TM2.bR) | no violation | 0 of 94 polygons | 0 of 95 | top-be-14 |
-| Scan chains, shift simulation on the final netlists | every chain | tile 4 of 4 (1,470 flops), top 9 of 9 (11,428 flops) | the same | scan shift on tile-be-15 and top-be-14 |
-| Static IR drop | 3% in all (2.0% tile, 1.0% top) | tile 0.099%, top 0.108% | 0.1145% and 0.1087% | tile-so-7, top-so-5 |
-| Mutants and coverage, the design's own bench | 85% of 30, 70% of 20; 90% lines and branches | tile 100% and 100%, coverage 100% and 100% (tile-so-7); top 96.7% and 95.0%, coverage 100% and 99.3% (CI on 901401e), with two survivors listed under Status | 96.7% and 95.0% | tile-so-7, CI on 901401e |
-| Faults of this design | each caught | tile 4 of 4 in tile-so-7, which started before the fifth (y0's gate one edge late) was listed; that one fails every bench run in its own run | tile 4 of 4, top 6 of 6 | tile-so-7 |
-| Sign-off | SIGNOFF PASS at both levels with --release | not yet: tile-so-7 SIGNOFF FAIL on `record` alone (six figures that this release moves, renewed since by run tile-record-1.2); top-so-5 SIGNOFF FAIL on `levels` (the tile's run ended FAIL) and `record` (six figures that 1.2 moves, the top's rows not yet renewed), 31 checks passed, faults 6 of 6 | PASS at both | tile-so-7, top-so-5 |
+| Results against the reference model, with masks | bit-exact | top bench 16 of 16 items and tile 13 of 13 (the locked bench, with the reset-window case), gate level 24 of 24 and 20 of 20 | top 16 of 16, tile 13 of 13; gate level 24 of 24 and 20 of 20 | release-1.2 |
+| Symbol of 2048 tones, latency | at most 2048 and 25 cycles | 2048 and 18 cycles at both levels; 18 cycles on the final netlists of both levels together | 2048 and 18 | release-1.2 (sign-off and idle power) |
+| Tile power at sign-off (goal) | at most 17.5 mW | 17.12 mW typical (clock 3.38, sequential 5.78, combinational 7.96); goals check passes | 21.43 mW | release-1.2 (tile) |
+| Top power at sign-off (goal) | at most 176 mW | 171.36 mW typical, each tile counted at its own 17.12 mW; goals check passes | 198.87 mW | release-1.2 (top) |
+| Standard cells of both levels under the workload (goal, power script) | at most 158 mW | 153.43 mW typical (top 50.63, six tiles 102.80); fast 184.44 mW; zero-delay activity, glitch power left out | 181.00 mW | release-1.2 (idle power) |
+| SRAMs under the workload (estimate) | none | 36.31 mW edge-counted, 18.03 mW as the timer gives them (fast 49.19 and 25.62) | 36.31 and 18.03 | release-1.2 (idle power) |
+| Idle power | at most 15% of workload | 3.67 mW, 2.39% (2.37% slow, 2.44% fast); the tiles' upper trees run at idle | 1.33% | release-1.2 (idle power) |
+| Tile cells | 32,000 (16,000 planned) | 19,389 at synthesis, 20,608 placed and routed | 20,996 and 22,086 | release-1.2 (tile) |
+| Top's own cells | 20,000 (10,000 planned) | 6,927 at synthesis, 20,781 placed and routed | 6,937 and 21,625 | release-1.2 (top) |
+| Whole block, placed cells | about 106,000 (plan) | 6 x 20,608 + 20,781 = 144,429 | 154,141 | release-1.2 |
+| Die areas | tile 513,400 um2, top 11,128,000 um2 | tile 482,413 um2 (693.60 x 695.52 um), top 10,743,244 um2 (3,888.00 x 2,763.18 um, aspect 1.41) | 513,312 and 11,127,425 um2 | release-1.2 |
+| Utilization at RTL freeze | tile 58%, top 52% | tile 57.0% at global placement and 57.9% placed (15 of 15 items), top 51.3% and 52.0% (42 of 42 items) | 58.1% and 52.0% placed | release-1.2 (floorplan targets) |
+| Tile setup and hold | slack at least 0 | +0.252 ns (slow) and +0.028 ns (fast), every corner and mode | +0.228 and +0.058 ns | release-1.2 (tile) |
+| Top setup and hold | slack at least 0 | +0.940 ns (slow) and +0.081 ns (fast), every corner and mode | +0.514 and +0.081 ns | release-1.2 (top) |
+| Flat setup and hold across both levels | slack at least 0 | setup +0.940 ns (slow), hold +0.081 ns (fast, both modes), dispatch hop +4.985 ns setup and +0.337 ns hold | +0.492 and +0.081 ns | release-1.2 (flat timing) |
+| Flat hold with the kit's Liberty revision 0.1.4 | slack at least 0 | +0.036 ns (fast, both modes), dispatch hop +0.296 ns | not timed | flat-1.2-4 on release-1.2's layouts |
+| Clock insertion, pin to any flop | at most 4.6 ns | 3.006 ns flat, skew 0.416 ns over 10,842 flops; `pclk` 1.750 ns | 3.184 ns | release-1.2 (flat timing) |
+| Tile insertion and registers off the mean (DR18) | 2.0 ns share, 300 ps | mean 1.344 ns at sign-off (slow), port skew 0.150 ns; the tree report of tile-be-15, whose layout the release rebuilt, gave mean 1.411 ns, latest 1.498 ns, worst register 0.157 ns off the mean | 1.453 ns, 0.152 ns | release-1.2 (tile), tile-be-15 |
+| Reset recovery and removal (DR10) | slack at least 0 | +6.239 ns (slow) and +1.010 ns (fast) | +5.846 and +1.127 ns | release-1.2 (flat timing) |
+| Clock slew and port registers | 150 ps typical, 300 ps off the mean | tile clock-pin slew 49 ps, port skew 0.150 ns; top clock-pin slew 59 ps, latency 2.771 ns, port skew 0.143 ns, clocks 16 of 16 items | 57 and 71 ps | release-1.2 |
+| Slew, capacitance, fanout | no violation | 0 at both levels (electrical 19 of 19 each) | 0 | release-1.2 |
+| Routing, DRC (main rules), LVS | no violation | 0 router and antenna violations at both levels; main rules 0 markers at both; LVS tile 8 of 8, top 11 of 11 | 0, 0, 11 of 11 | release-1.2 |
+| TopMetal2 spacing (TM2.bR) | no violation | 0 of 94 polygons | 0 of 95 | release-1.2 (own check) |
+| Scan chains, shift simulation on the final netlists | every chain | tile 4 of 4 (1,470 flops), top 9 of 9 (11,428 flops) | the same | release-1.2 (scan shift) |
+| Static IR drop | 3% in all (2.0% tile, 1.0% top) | tile 0.099%, top 0.119%, sum 0.218% on VDD (VSS 0.186%) | 0.1145% and 0.1087% | release-1.2 |
+| Mutants and coverage, the design's own bench | 85% of 30, 70% of 20; 90% lines and branches | tile 100% and 95.0%, coverage 100% and 100%; top 96.7% and 95.0% (survivors 7 and 102), coverage 100.0% and 99.3% | 96.7% and 95.0% | release-1.2 |
+| Faults of this design | each caught | tile 5 of 5; top 6 of 6 | tile 4 of 4, top 6 of 6 | release-1.2 |
+| Sign-off | SIGNOFF PASS at both levels with --release | `thp_tile` SIGNOFF PASS (30 checks passed); `thp_top` SIGNOFF PASS (33 checks passed) | PASS at both | release-1.2 |
 
 ## Rebuilding an earlier release
 
@@ -72,6 +80,9 @@ link to an empty folder:
     make signoff RELEASE=1
 
     git clone REPO thp && cd thp && git checkout c1607e8   # release 1.1
+    make signoff RELEASE=1
+
+    git clone REPO thp && cd thp && git checkout ab9da13   # release 1.2
     make signoff RELEASE=1
 
 The line disable ECO's patch, flow, cell script, sign-off configuration and
@@ -264,17 +275,20 @@ run --early` on its netlist. It ends with a line `N passed, N failed`.
 
 ## Building
 
-    make final gds views BLOCK=thp_tile    # 4 threads, 18 minutes here from RTL
-    make final gds handoff BLOCK=thp_top   # 8 threads, 36 minutes here from RTL
+    make final gds views BLOCK=thp_tile    # 4 threads, 20 minutes here from RTL (release-1.2)
+    make final gds handoff BLOCK=thp_top   # 8 threads, about 70 minutes here from RTL (release-1.2)
     make flat-timing                        # both levels' final netlists and SPEFs
     make signoff RELEASE=1                  # both levels from RTL, signoff --release at both, own checks
     make models BLOCK=thp_top               # copies the top's built LEF and Liberty into models/release_1.2/
 
 Each stage writes `build/BLOCK/N_stage.odb` and is redone only when the
 content of its inputs changes. Each level runs at a pinned thread count,
-since placement and routing repeat exactly only at the same count (the
-release rebuilt the tile and the top with the same figures as tile-be-9 and
-top-be-9). `make handoff` collects the GDS, LEF, Liberty at every corner,
+since placement and routing repeat exactly only at the same count (release
+1.0 rebuilt the tile and the top with the same figures as tile-be-9 and
+top-be-9, and release 1.2 the tile with tile-be-15's). The top's route stage
+read different global-route slack before repair in two runs on the same
+clock-tree database (-3.458 and -3.098 ns), so its global route is not
+exactly repeatable; the routed results of two such runs were not compared. `make handoff` collects the GDS, LEF, Liberty at every corner,
 netlist, per-corner SPEF and stand-alone SDC of each mode of a level in
 `build/BLOCK/handoff/`; the integration notes describe the set.
 
@@ -289,15 +303,13 @@ gate-level latency and the workload goal, the power breakdown by unit and
 group, IR-drop sum, TopMetal2 spacing), the faults of this design, the
 hand-off set with stand-alone SDCs and the committed models, CI with
 coverage, release 1.0, release 1.1 with the line disable ECO, the fold of
-release 1.1 into the main line, and release 1.2's tile clock gating, outlines
-and layouts of both levels with working sign-off runs.
+release 1.1 into the main line, release 1.2's tile clock gating, outlines
+and layouts of both levels, the APB slave that takes no access while held in
+reset, and release 1.2 with its release run.
 
-Open: release 1.2's release run (`make signoff RELEASE=1` from a fresh clone,
-sign-off with `--release` at both levels, the hand-off models written into
-`models/release_1.2/`, `runs/release_1.2.rst`), and the items in
-`tb/pending`. Open items stand there, not in `signoff/pending`, while the
-bench is locked, because the locked copy holds its own pending list and the
-command reads only one.
+Open: nothing of release 1.2. Open items stand in `tb/pending`, not in
+`signoff/pending`, while the bench is locked, because the locked copy holds
+its own pending list and the command reads only one; it is empty.
 
 Left out or not run, and weaknesses, with reasons:
 
@@ -308,12 +320,16 @@ Left out or not run, and weaknesses, with reasons:
 - The CI run's function checks build the locked release 1.1 bench four times
   (bench and mutants at each level). A build takes 30 to 48 minutes on this
   machine under load, so CI takes about 85 minutes, far over its aim of 20.
-- Two top mutants survive the locked release 1.1 bench (CI on 901401e):
-  the clock inverted at the CLK pin of one tile's `u_gate_y1` gate (survivor
-  7, new with the group gates), and `u_ready_reset_sync.stage[0]` stuck at 1
-  (survivor 102). The bench is held equal to its locked copy while power is
-  recovered, so no test can be added for them in this change. Both checks
+- Two top mutants survive the locked bench (release-1.2): the clock
+  inverted at the CLK pin of one tile's `u_gate_y1` gate (survivor 7, new
+  with the group gates), and `u_ready_reset_sync.stage[0]` stuck at 1
+  (survivor 102); one tile control mutant survives it, `res_valid` never
+  reset (survivor 107). The bench is held equal to its locked copy, so no
+  test can be added for them in this change. Both levels' mutant checks
   still pass their bars.
+- The top's excepted endpoints rose from 2,640 (top-so-5) to 3,302 on the
+  release build with the same constraints; the cause was not traced
+  (`runs/signoff_runs.rst`).
 - The tile's hold margin at sign-off is +0.028 ns (fast corner), on the input
   register's D pins, which now take the port buffers directly with no hold
   multiplexer in front (tile-so-7).

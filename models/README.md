@@ -13,6 +13,6 @@ describe the whole set.
 | --- | --- | --- |
 | `release_1.0/` | 1.0, commit fd92666 | `make handoff BLOCK=thp_top` at that commit |
 | `release_1.1/` | 1.1, the line disable ECO on release 1.0's routed top, commit c1607e8 | `make eco` at that commit |
-| `release_1.2/` | 1.2, the power recovery, a new base built from RTL (not yet released; written from run top-be-14) | `make handoff BLOCK=thp_top` on the main line |
+| `release_1.2/` | 1.2, the power recovery, a new base built from RTL (release commit ab9da13, written from run release-1.2) | `make handoff BLOCK=thp_top` at ab9da13 |
 
 The views of earlier releases stay as they were released.

@@ -48,6 +48,13 @@ own_checks() {
     step top_tm2_spacing "$PYTHON_EXE" scripts/check_tm2_spacing.py build/thp_top/final/thp_top.gds \
         --report "$out/tm2_spacing.rpt"
 
+    # Antenna ratios with the gates and wires inside the tiles and SRAMs,
+    # which the antenna check of signoff does not see
+    for block in thp_tile thp_top; do
+        step ${block}_antenna_strict python3 scripts/check_antenna_strict.py build/$block/final/$block.gds \
+            --top $block --out "$out/antenna_$block" --threads 2
+    done
+
     # Flat timing and insertion
     step flat_timing make flat-timing THREADS=4
 

@@ -1,6 +1,12 @@
 # CELLS
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# CLOCK INPUT DIODE
+add_input_diodes [input_gates {}]
+global_connect
+detailed_placement
+check_placement
+
 # GLOBAL ROUTE
 # Metal2 is kept light because it carries most pin access and slows detailed
 # routing when crowded. Metal3 is the only horizontal signal layer above the

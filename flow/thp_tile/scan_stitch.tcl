@@ -77,3 +77,19 @@ foreach members $chains {
     puts "scan chain $chain: [llength $members] flops"
     incr chain
 }
+
+# SCAN PORT BUFFERS
+# The port buffers were made before the chains existed, so each scan port gets
+# its buffer here, and each scan input's buffer its diode.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set loads {}
+    foreach term [[[$chip_block findBTerm "scan_in\[$chain\]"] getNet] getITerms] {
+        lappend loads [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $loads \
+        -buffer_name scan_input$chain -net_name scan_input$chain
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_ports "scan_out\[$chain\]"] \
+        -buffer_name scan_output$chain -net_name scan_output$chain
+}
+add_input_diodes [input_gates clk]
+global_connect

@@ -28,3 +28,56 @@ set strap5_pitch 30.24           ;# 8 rows
 # band behind the dispatch pins (run tile-be-11). At 0.60 it left none.
 set place_density 0.60
 set scan_band_height 15.12       ;# 4 rows
+
+# INPUT DIODES
+# An input net goes on at the top, where its wire can join the gate behind the
+# pin with no driver below the pin's layer, and the tile's own antenna check
+# does not see that metal. Each gate that an input drives therefore gets a
+# diode, which the place stage moves to abut the gate's west side, next to its
+# input pin, so that the gate is protected from its first metal up. The
+# diodes are made before global placement, and the scan inputs' once the
+# chains are stitched. The clock's only gate is the tree stage's root buffer,
+# so the route stage adds that one. An input that has a diode is passed over.
+proc input_gates {skip} {
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set pairs {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        set net [$port getNet]
+        if {[$port getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND} || [$port getName] in $skip} {
+            continue
+        }
+        set gates {}
+        foreach load [$net getITerms] {
+            if {[[$load getInst] getMaster] eq $diode_master} {
+                set gates {}
+                break
+            }
+            if {[$load isInputSignal]} {
+                lappend gates [$load getInst]
+            }
+        }
+        foreach gate $gates {
+            lappend pairs [list $net $gate]
+        }
+    }
+    return $pairs
+}
+
+proc add_input_diodes {pairs} {
+    set chip_block [ord::get_db_block]
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set index 0
+    foreach pair $pairs {
+        lassign $pair net gate
+        while {[$chip_block findInst input_diode_$index] ne "NULL"} {
+            incr index
+        }
+        set diode [odb::dbInst_create $chip_block $diode_master input_diode_$index]
+        [$diode findITerm A] connect $net
+        lassign [$gate getLocation] x y
+        $diode setOrient [$gate getOrient]
+        $diode setLocation [expr {$x - [$diode_master getWidth]}] $y
+        $diode setPlacementStatus PLACED
+    }
+    puts "[llength $pairs] diodes at the input gates"
+}

@@ -4,12 +4,20 @@ set dbu [$top getDbUnitsPerMicron]
 set row_h [expr {double([[[lindex [$top getRows] 0] getSite] getHeight]) / $dbu}]
 set core_y1 [expr {double([[$top getCoreArea] yMin]) / $dbu}]
 
-# SRAM TIE CELLS
+# SRAM INPUTS
 # The global placer spreads the tie cells of the SRAMs' unused pins across the
 # macros, and their nets then cross an SRAM, where Metal3 has no track, which
 # overflows the global route. A tie cell that is not in the channel within
 # tie_reach of its pin edge is put back on the row of its pin.
+#
+# An SRAM's own wire behind an input takes up to about 41% of the antenna
+# ratio, and repair_antennas left some of those nets over the limit even with a
+# wide margin. Every SRAM input therefore gets a diode in the channel on the
+# row of its pin, the diodes of one row side by side outward from the pin edge.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_w [expr {double([$diode_master getWidth]) / $dbu}]
 set ties_moved 0
+set sram_diodes 0
 foreach sram [$top getInsts] {
   if {[[$sram getMaster] getName] ne $sram_master} {
     continue
@@ -18,10 +26,14 @@ foreach sram [$top getInsts] {
   set pin [[$sram findITerm {A_DOUT[0]}] getBBox]
   set pins_east [expr {[$pin xMin] + [$pin xMax] > [$box xMin] + [$box xMax]}]
   set edge [expr {double($pins_east ? [$box xMax] : [$box xMin]) / $dbu}]
+  array unset slots
   foreach term [$sram getITerms] {
     if {![$term isInputSignal] || [set net [$term getNet]] eq "NULL"} {
       continue
     }
+    set pin_y [expr {([[$term getBBox] yMin] + [[$term getBBox] yMax]) / 2.0 / $dbu}]
+    set row [expr {int(floor(($pin_y - $core_y1) / $row_h))}]
+    set y [expr {$core_y1 + $row * $row_h}]
     foreach source [$net getITerms] {
       set tie [$source getInst]
       if {![$source isOutputSignal] || ![string match sg13g2_tie* [[$tie getMaster] getName]]} {
@@ -32,24 +44,32 @@ foreach sram [$top getInsts] {
       if {$distance >= 0 && $distance <= $tie_reach} {
         continue
       }
-      set pin_y [expr {([[$term getBBox] yMin] + [[$term getBBox] yMax]) / 2.0 / $dbu}]
-      set y [expr {$core_y1 + floor(($pin_y - $core_y1) / $row_h) * $row_h}]
       set width [expr {double([[$tie getMaster] getWidth]) / $dbu}]
       set x [expr {$pins_east ? $edge + $sram_pin_halo : $edge - $sram_pin_halo - $width}]
       $tie setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       $tie setPlacementStatus PLACED
       incr ties_moved
     }
+
+    set slot [expr {[info exists slots($row)] ? $slots($row) : 0}]
+    set slots($row) [expr {$slot + 1}]
+    set offset [expr {$sram_pin_halo + $slot * $diode_w}]
+    set x [expr {$pins_east ? $edge + $offset : $edge - $offset - $diode_w}]
+    set diode [odb::dbInst_create $top $diode_master sram_diode_$sram_diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $diode setPlacementStatus PLACED
+    incr sram_diodes
   }
 }
 puts "route: $ties_moved SRAM tie cells put back beside their pins"
+puts "route: $sram_diodes diodes at the SRAM inputs"
 
 # ANTENNA CELLS AT THE TILE EDGE
 # The tile's abstract has no antenna areas, so the checker sees neither the
 # gates behind a tile input nor the driver behind a tile output. A diode is
 # placed beside every tile input pin and beside every gate that a tile output
 # drives, ahead of the global route.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_count 0
 proc add_diode {net x y} {
   global top dbu diode_master diode_count

@@ -57,7 +57,7 @@ set names(tile) {
 }
 
 # Names that synthesis, repair, clock tree and antenna steps give
-set tool_name {^(_\d+_|(fanout|hold|input|output|load_slew|max_cap|wire|rebuffer|split|place|clkload)\d*|ANTENNA_\d+|tile_diode_\d+|macro_input_buffer_\d+|delaybuf_\d+_)$}
+set tool_name {^(_\d+_|(fanout|hold|input|output|load_slew|max_cap|wire|rebuffer|split|place|clkload)\d*|ANTENNA_\d+|tile_diode_\d+|input_diode_\d+|sram_diode_\d+|macro_input_buffer_\d+|delaybuf_\d+_)$}
 
 # Ports of each level, and tile pins as the top sees them
 set ports(top) {

@@ -87,9 +87,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         lappend loads [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
     }
     insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $loads \
-        -buffer_name scan_input$chain -net_name scan_input$chain
+        -buffer_name scan_input_buffer$chain -net_name scan_input_net$chain
     insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_ports "scan_out\[$chain\]"] \
-        -buffer_name scan_output$chain -net_name scan_output$chain
+        -buffer_name scan_output_buffer$chain -net_name scan_output_net$chain
 }
 add_input_diodes [input_gates clk]
 global_connect

@@ -171,10 +171,14 @@ def main():
         allowed = all(category.startswith("Ant.b_") and ratio <= limit * METAL_ALLOWANCE
                       for category, ratio, limit in net["rules"])
         x, y = corner_of(sorted(net["gates"])[0])
-        ratio_text = "" if worst[1] is None else f" ratio {worst[1]:.1f} against {worst[2]:g}"
+        if first[1] is None:
+            text = first[0]
+        else:
+            text = f"{first[0]} ratio {first[1]:.1f} against {first[2]:g}"
+        if worst is not first and worst[1] is not None:
+            text += f" (up to {worst[1]:.1f} at {worst[0]})"
         verdict = "STANDS" if allowed else "FAIL"
-        lines.append(f"{verdict} {worst[0]}{ratio_text}, first over at {first[0]}, "
-                     f"{len(net['gates'])} gates, at ({x:.3f}, {y:.3f})")
+        lines.append(f"{verdict} {text}, {len(net['gates'])} gates, at ({x:.3f}, {y:.3f})")
         if allowed:
             standing += 1
         else:

@@ -205,7 +205,7 @@ handoff: gds views $(handoff_sdc)
 # built ones into the current release's folder, by hand after a release build,
 # and sign-off checks that the committed copies equal the views that each
 # later build writes.
-models_release := release_1.2
+models_release := release_1.3
 
 models: $(addprefix build/thp_top/views/thp_top,.lef _slow.lib _fast.lib)
 	mkdir -p models/$(models_release)

@@ -21,19 +21,19 @@ thp_top,bench_latency_cycles,18
 thp_top,bench_symbol_cycles,2048
 thp_top,bench_workload_end_ns,1.02407e+06
 thp_top,bench_workload_start_ns,982470
-thp_top,cell_area_um2,391673
+thp_top,cell_area_um2,404631
 thp_top,core_area_um2,1.02038e+07
 thp_top,die_area_um2,1.07432e+07
-thp_top,excepted_endpoints,3302
+thp_top,excepted_endpoints,3292
 thp_top,exceptions,20
-thp_top,hold_slack_ns,0.08061
+thp_top,hold_slack_ns,0.061142
 thp_top,max_delays_ns,70
 thp_top,period_ns,10
 thp_top,power_mw,171.36
-thp_top,setup_slack_ns,0.939526
+thp_top,setup_slack_ns,0.865645
 thp_top,synth_cells,6927
-thp_top,timed_endpoints,17336
-thp_top,wire_length_um,6.34856e+06
+thp_top,timed_endpoints,17331
+thp_top,wire_length_um,6.37358e+06
 thp_top-eco1,bench_idle_end_ns,1.02807e+06
 thp_top-eco1,bench_latency_cycles,18
 thp_top-eco1,bench_symbol_cycles,2048

@@ -36,15 +36,15 @@ reason = "scan chains are stitched after placement"
 # The top's abstract and timing views of the current release, kept in models/
 # for chip integration beside those of earlier releases
 [[rebuilt]]
-committed = "models/release_1.2/thp_top.lef"
+committed = "models/release_1.3/thp_top.lef"
 built = "build/thp_top/views/thp_top.lef"
 
 [[rebuilt]]
-committed = "models/release_1.2/thp_top_slow.lib"
+committed = "models/release_1.3/thp_top_slow.lib"
 built = "build/thp_top/views/thp_top_slow.lib"
 
 [[rebuilt]]
-committed = "models/release_1.2/thp_top_fast.lib"
+committed = "models/release_1.3/thp_top_fast.lib"
 built = "build/thp_top/views/thp_top_fast.lib"
 
 # The kit's extra DRC rules are left out at the top, as the command does at a

@@ -4,18 +4,18 @@ thp_tile,bench_latency_cycles,18
 thp_tile,bench_symbol_cycles,2048
 thp_tile,bench_workload_end_ns,1.02407e+06
 thp_tile,bench_workload_start_ns,982470
-thp_tile,cell_area_um2,279341
+thp_tile,cell_area_um2,281854
 thp_tile,core_area_um2,453117
 thp_tile,die_area_um2,482413
 thp_tile,excepted_endpoints,0
 thp_tile,exceptions,1
-thp_tile,hold_slack_ns,0.027896
+thp_tile,hold_slack_ns,0.026921
 thp_tile,period_ns,10
 thp_tile,power_mw,17.1202
-thp_tile,setup_slack_ns,0.251913
+thp_tile,setup_slack_ns,0.234709
 thp_tile,synth_cells,19389
-thp_tile,timed_endpoints,10581
-thp_tile,wire_length_um,748898
+thp_tile,timed_endpoints,10620
+thp_tile,wire_length_um,736429
 thp_top,bench_idle_end_ns,1.02807e+06
 thp_top,bench_latency_cycles,18
 thp_top,bench_symbol_cycles,2048

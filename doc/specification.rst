@@ -711,6 +711,30 @@ Metal5. TopMetal2 wires wider than 5 um keep 5 um from each other where they run
 side by side for over 50 um (the kit's TM2.bR), in straps and rings too. The
 project's own script measures that on the final layout.
 
+Antenna protection
+------------------
+
+The router's antenna check sees a macro only through its LEF. The tile's
+abstract gives no antenna areas, and the SRAM's gives its gate area and only
+part of its own wire, so a net that crosses a macro edge is judged without the
+wire and gates on the other side. Every gate on such a net therefore has a
+diode next to it, joined to it on the lowest metal:
+
+- In the tile, each gate that an input drives (the port buffers and the clock
+  root buffer) has a diode abutting its west side. The placer keeps that room
+  free when it legalizes the port buffers.
+- In the top, each tile input pin has a diode on the row beside the pin, and
+  each gate that a tile output drives has one beside it.
+- In the top, each SRAM input has a diode in the channel, on the row of its
+  pin.
+
+The project's own check runs the kit's antenna deck on the final GDS of each
+level, changed so that a driver or diode counts only from the layer at which
+it joins the gate, as the layers are built. The deck as shipped counts it on
+every layer once it is on the net, which passes a gate whose only diode is
+joined through a higher metal. A cumulative metal ratio of up to 220 against
+the limit of 200 is accepted with this deck.
+
 Clock tree
 ----------
 

@@ -90,6 +90,47 @@ Its release run ended SIGNOFF PASS at both levels, and release 1.2 is commit ab9
   second ``presetn`` cuts in those cycles land, so software that wrote such a
   register just before the second reset writes it again.
 
+Antenna diodes (release 1.3)
+----------------------------
+
+Release 1.3 puts an antenna diode beside every gate whose net crosses a tile
+or SRAM edge, joined to it on the lowest metal. The function, the clocks, the
+pins and their order and both outlines are release 1.2's. It is a new base
+built from RTL. In its release run (release-1.3, ``runs/release_1.3.rst``) the
+tile ended SIGNOFF PASS, and the top passed every check but LVS, which had
+started before the tile was signed off and passed in a run of its own once it
+was. The top's sign-off is therefore to be run again before 1.3 is released,
+and release 1.2 stays the signed-off one. The LEF and the slow and fast
+Liberty of 1.3 are in ``models/release_1.3/``; the LEF differs from 1.2's only
+in the obstruction outline at the south edge.
+
+- Diodes. Each tile has a diode abutting each gate that an input drives (403
+  in all: the port buffers, the scan input buffers and the clock root
+  buffer). The top has one on the row beside each tile input pin, one beside
+  each gate that a tile output drives, and one in the channel beside each of
+  the 286 inputs of every SRAM (6,211 diodes in the top, with 438 from
+  antenna repair).
+- Antenna ratios. The kit's antenna deck, changed so that a driver or diode
+  counts only from the layer at which it joins the gate, finds no net over
+  the limit in the top's GDS, whose metal and gates inside the tiles and
+  SRAMs it counts. One top net reads 200.1 on Metal3 against 200, within the
+  220 that may stand with this deck.
+  On release 1.2's top it finds three nets into tile inputs over the limit of
+  200 (up to 821 on Metal3). The tile's own GDS has no marker.
+- Power. Each tile draws 16.96 mW at sign-off (17.12 mW in 1.2) and the
+  top 171.05 mW (171.36 mW). The standard cells of both levels draw 153.13 mW under the
+  workload at the typical corner (153.43 mW) and 184.08 mW at the fast one,
+  and 3.68 mW at idle (2.40%). The SRAMs draw 36.31 mW edge-counted
+  (estimate), as before.
+- Timing. Flat across both levels, setup is +0.866 ns and hold +0.061 ns at
+  every corner and mode (1.2: +0.940 and +0.081 ns), and the dispatch hop has
+  +5.072 ns of setup and +0.315 ns of hold. Insertion is 3.049 ns from
+  ``clk`` to the worst flop, with 0.444 ns of skew over 10,842 flops, and
+  1.769 ns on ``pclk``. The tile's mean insertion is 1.425 ns at the slow
+  corner, and the top still pads its leaves to 1.2's 1.411 ns.
+- Cells. Each tile has 21,047 placed cells and the top 23,147, 149,429 in
+  all.
+
 Hand-off set
 ------------
 

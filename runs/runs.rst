@@ -339,6 +339,121 @@ that far.
      - 0
      - 0 markers (main rules)
      - 391,673 um2 top cells, 279,341 um2 tile cells
+   * - Tile diodes added at the route stage beside each input gate
+     - tile-be-16
+     - uncommitted
+     - global route, stopped at GRT-0116
+     - —
+     - —
+     - —
+     - 482
+     - —
+     - —
+   * - Tile diodes at the place stage, room kept by padding
+     - tile-be-17
+     - uncommitted
+     - global route, stopped at GRT-0116
+     - —
+     - —
+     - —
+     - 146
+     - —
+     - —
+   * - As tile-be-17, region adjustment over the dispatch band
+     - tile-be-18
+     - uncommitted
+     - global route, stopped (the adjustment lowered capacity)
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+   * - As tile-be-17, layer adjustments 0.60, 0.10, 0.10
+     - tile-be-19
+     - uncommitted
+     - global route, stopped after 93 extra iterations
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+   * - Tile port buffers and diodes before global placement
+     - tile-be-20
+     - uncommitted
+     - global route and repair, stopped (scan ports unbuffered)
+     - +0.016 ns
+     - 0
+     - +0.039 ns
+     - 0
+     - —
+     - —
+   * - As tile-be-20, scan port buffers after stitching
+     - tile-be-21
+     - 4e4eb28
+     - final, GDS and views; sign-off tile-so-8 stopped at once on a name
+       declared twice in the netlist
+     - +0.226 ns
+     - 0
+     - +0.028 ns
+     - 0
+     - 0 (router), 0 antenna
+     - —
+   * - Release 1.2 rebuilt from its release commit, for the strict antenna
+       check
+     - rebuild-1.2
+     - ab9da13
+     - final and GDS of both levels
+     - +0.435 ns (top, after the first repair round at global route)
+     - 0
+     - +0.033 ns (top, same)
+     - 0
+     - strict antenna check 3 nets failing (top), own check
+     - —
+   * - Top global route with the SRAM diodes, on rebuild-1.2's clock-tree
+       database
+     - top-gr-1
+     - 4e4eb28 (route stage up to its first global route)
+     - global route
+     - —
+     - —
+     - —
+     - 0 after 12 extra iterations
+     - —
+     - —
+   * - Release 1.3 tile, diodes at the input gates (release build)
+     - tile-be-22
+     - c509090
+     - final, GDS and views
+     - +0.226 ns
+     - 0
+     - +0.028 ns
+     - 0
+     - 0 (router), 0 antenna
+     - 281,854 um2 tile cells
+   * - Release 1.3 top, diodes at the SRAM inputs (release build)
+     - top-be-15
+     - c509090
+     - final, GDS and hand-off views
+     - +0.860 ns
+     - 0
+     - +0.070 ns
+     - 0
+     - 0 (router), 0 antenna
+     - 404,631 um2 top cells
+   * - Release 1.3, both levels from RTL, signoff --release
+     - release-1.3
+     - c509090 to 0162b2f (steps and commits in ``release_1.3``)
+     - SIGNOFF PASS at ``thp_tile`` (30 checks); SIGNOFF FAIL at ``thp_top``, 32
+       checks passed and lvs ERROR from the run order (lvs 11 of 11 alone in
+       top-lvs-1.3); own scripts 11 of 11
+     - +0.866 ns (top), +0.235 ns (tile)
+     - 0
+     - +0.061 ns (top), +0.027 ns (tile)
+     - 0
+     - 0 markers (main rules)
+     - 404,631 um2 top cells, 281,854 um2 tile cells
 
 Records:
 
@@ -361,3 +476,5 @@ Records:
   flat-1.2-3, release 1.2's top
 - :doc:`release_1.2` for release-1.2, its record runs and flat-1.2-4
 - :doc:`apb_reset_write` for the bench before and after the APB reset-window change
+- :doc:`antenna_diodes` for tile-be-16 to tile-be-22, rebuild-1.2 and top-gr-1
+- :doc:`release_1.3` for release-1.3 and its record runs

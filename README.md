@@ -8,7 +8,70 @@ one of six identical hardened tiles (`thp_tile`) and returns the precoded
 points in tone order 18 cycles later. Software loads coefficients over APB on
 its own 50 MHz clock. The top level is `thp_top`.
 
-![Routed top level: SRAMs in the west block, six tiles in the east block, the spine between the rows, TopMetal straps over all](runs/thp_top_route.png)
+![Release 1.3's routed top: SRAMs in the west block, six tiles in the east block, the spine between the rows, TopMetal straps over all](runs/thp_top_release_1.3.png)
+
+## Release 1.3 (antenna diodes), not yet signed off at the top
+
+Release 1.3 puts an antenna diode beside every gate whose net crosses a tile
+or SRAM edge, joined to it on the lowest metal, so that the metal on either
+side of the edge never charges a gate alone. Each tile has a diode abutting
+each gate that an input drives, and the top has one beside each SRAM input
+and, as before, beside each tile input pin and each gate that a tile output
+drives. Sign-off's antenna check reads the tiles and SRAMs only through their
+LEFs, so the project's own check runs the kit's antenna deck on both levels'
+GDS, changed so that a driver or diode counts only from the layer at which it
+joins the gate (`scripts/check_antenna_strict.py`). On release 1.2's top that
+check fails three nets into tile inputs, as the kit's deck as shipped does not
+(`runs/antenna_diodes.rst`). The function, clocks, pins, pin order and
+outlines are release 1.2's, and the locked bench and limits are unchanged.
+
+Release 1.3 is not yet signed off at the top level, so release 1.2
+(ab9da13) stays the last signed-off release. Run release-1.3 built both
+levels from RTL in this checkout, in a build folder that started empty this
+session, and ran `signoff run --release` at both levels, the own checks and
+the IR-drop sum, each step from committed files (`runs/release_1.3.rst`). The
+tile ended SIGNOFF PASS with 30 checks passed. The top's run passed every
+other check, but its lvs ended ERROR, because that run started before any run
+had signed off the tile's GDS, and the check appears to settle at its start
+which hardened blocks it may take as black boxes. LVS then passed 11 of 11 in a run
+of its own on the same GDS once the tile's release run had passed
+(top-lvs-1.3), but the top's verdict stays SIGNOFF FAIL until one whole
+`--release` run passes. The step left is that run of the top, started after
+the tile's, about two and a half hours here.
+Every figure in the table comes from these runs unless the row names another.
+
+| Target (specification, and the goals) | Limit | Measured, release 1.3 | Release 1.2 | Run |
+| --- | --- | --- | --- | --- |
+| Antenna ratio with the gates and wires inside tiles and SRAMs (own check, kit's deck made strict) | 200, up to 220 may stand | tile 0 markers; top 0 failing, one net at 200.1 on Metal3 (`stage_point[58]`, a top net into a repair buffer) | 3 nets failing in the top, 263.6 to 821.0 (rebuild-1.2) | release-1.3 (own checks) |
+| Antenna, sign-off (check_antennas by the LEFs) | no violation | 0 at both levels | 0 | release-1.3 |
+| Results against the reference model, with masks | bit-exact | top bench 16 of 16 and tile 13 of 13 (the locked bench), gate level 24 of 24 and 20 of 20 | top 16 of 16, tile 13 of 13; 24 of 24 and 20 of 20 | release-1.3 |
+| Symbol of 2048 tones, latency | at most 2048 and 25 cycles | 2048 and 18 cycles at both levels; 18 cycles on the final netlists of both levels together | 2048 and 18 | release-1.3 (sign-off and idle power) |
+| Tile power at sign-off (goal) | at most 17.5 mW | 16.96 mW typical (clock 3.34, sequential 5.79, combinational 7.83); goals check passes | 17.12 mW | release-1.3 (tile) |
+| Top power at sign-off (goal) | at most 176 mW | 171.05 mW typical, each tile counted at its own 16.96 mW; goals check passes | 171.36 mW | release-1.3 (top) |
+| Standard cells of both levels under the workload (goal, power script) | at most 158 mW | 153.13 mW typical (top 51.27, six tiles 101.87); fast 184.08 mW; zero-delay activity, glitch power left out | 153.43 mW | release-1.3 (idle power) |
+| SRAMs under the workload (estimate) | none | 36.31 mW edge-counted, 18.03 mW as the timer gives them (fast 49.19 and 25.62) | 36.31 and 18.03 | release-1.3 (idle power) |
+| Idle power | at most 15% of workload | 3.68 mW, 2.40% (2.38% slow, 2.46% fast) | 3.67 mW, 2.39% | release-1.3 (idle power) |
+| Tile cells | 32,000 (16,000 planned) | 19,389 at synthesis, 21,047 placed and routed (403 input diodes, 7 from antenna repair) | 19,389 and 20,608 | release-1.3 (tile) |
+| Top's own cells | 20,000 in the limits, whose size check bounds the synthesized count by 1.5 times that (10,000 planned) | 6,927 at synthesis, 23,147 placed and routed (6,211 diodes: 2,288 at the SRAM inputs, 3,485 at the tile edges, 438 from antenna repair) | 6,927 and 20,781 | release-1.3 (top) |
+| Whole block, placed cells | about 106,000 (plan) | 6 x 21,047 + 23,147 = 149,429 | 144,429 | release-1.3 |
+| Die areas | tile 513,400 um2, top 11,128,000 um2 | tile 482,413 um2 (693.60 x 695.52 um), top 10,743,244 um2 (3,888.00 x 2,763.18 um, aspect 1.41) | the same | release-1.3 |
+| Utilization at RTL freeze | tile 58%, top 52% | tile 58.3% at global placement and 58.3% placed (15 of 15 items), top 51.3% and 52.0% (42 of 42 items) | tile 57.0% and 57.9%, top 51.3% and 52.0% | release-1.3 (floorplan targets) |
+| Tile setup and hold | slack at least 0 | +0.235 ns (slow) and +0.027 ns (fast), every corner and mode | +0.252 and +0.028 ns | release-1.3 (tile) |
+| Top setup and hold | slack at least 0 | +0.866 ns (slow) and +0.061 ns (fast), every corner and mode | +0.940 and +0.081 ns | release-1.3 (top) |
+| Flat setup and hold across both levels | slack at least 0 | setup +0.866 ns (slow), hold +0.061 ns (fast, both modes), dispatch hop +5.072 ns setup and +0.315 ns hold | +0.940 and +0.081 ns | release-1.3 (flat timing) |
+| Clock insertion, pin to any flop | at most 4.6 ns | 3.049 ns flat, skew 0.444 ns over 10,842 flops; `pclk` 1.769 ns | 3.006 ns | release-1.3 (flat timing) |
+| Tile insertion and registers off the mean (DR18) | 2.0 ns share, 300 ps | mean 1.425 ns, latest 1.500 ns, worst register 0.159 ns off the mean (slow corner, `make clock-report`); sign-off latency 1.357 ns, port skew 0.152 ns | mean 1.411 ns, 0.157 ns | release-1.3 (tile clock report, tile) |
+| Reset recovery and removal (DR10) | slack at least 0 | +5.640 ns (slow) and +1.171 ns (fast) | +6.239 and +1.010 ns | release-1.3 (flat timing) |
+| Clock slew and port registers | 150 ps typical, 300 ps off the mean | tile clock-pin slew 46 ps, port skew 0.152 ns; top clock-pin slew 100 ps, latency 2.788 ns, port skew 0.197 ns, clocks 16 of 16 items | 49 and 59 ps | release-1.3 |
+| Slew, capacitance, fanout | no violation | 0 at both levels (electrical 19 of 19 each) | 0 | release-1.3 |
+| Routing, DRC (main rules), LVS | no violation | 0 router violations at both levels; main rules 0 markers at both; LVS tile 8 of 8, top 11 of 11 in a run of its own after the tile's sign-off (top-lvs-1.3; ERROR in the top's release run, see above) | the same | release-1.3 |
+| Kit's extra DRC rules | no violation | tile 0 markers over 862 rules (tile-lvs-1.3); not run on the top | not run | release-1.3 |
+| TopMetal2 spacing (TM2.bR) | no violation | 0 of 94 polygons | 0 of 94 | release-1.3 (own check) |
+| Scan chains, shift simulation on the final netlists | every chain | tile 4 of 4 (1,470 flops), top 9 of 9 (11,428 flops) | the same | release-1.3 (scan shift) |
+| Static IR drop | 3% in all (2.0% tile, 1.0% top) | tile 0.080%, top 0.105%, sum 0.185% on VDD (VSS 0.179%) | 0.218% on VDD | release-1.3 |
+| Mutants and coverage, the design's own bench | 85% of 30, 70% of 20; 90% lines and branches | tile 100% and 95.0%, coverage 100% and 100%; top 96.7% and 95.0% (survivors 7 and 102), coverage 100.0% and 99.3% | the same | release-1.3 |
+| Faults of this design | each caught | tile 5 of 5; top 6 of 6 | 5 of 5 and 6 of 6 | release-1.3 |
+| Sign-off | SIGNOFF PASS at both levels with --release | `thp_tile` SIGNOFF PASS (30 checks passed); `thp_top` SIGNOFF FAIL, 32 checks passed and lvs ERROR from the run order alone | PASS at both | release-1.3 |
 
 ## Release 1.2 (power recovery)
 
@@ -279,7 +342,7 @@ run --early` on its netlist. It ends with a line `N passed, N failed`.
     make final gds handoff BLOCK=thp_top   # 8 threads, about 70 minutes here from RTL (release-1.2)
     make flat-timing                        # both levels' final netlists and SPEFs
     make signoff RELEASE=1                  # both levels from RTL, signoff --release at both, own checks
-    make models BLOCK=thp_top               # copies the top's built LEF and Liberty into models/release_1.2/
+    make models BLOCK=thp_top               # copies the top's built LEF and Liberty into models/release_1.3/
 
 Each stage writes `build/BLOCK/N_stage.odb` and is redone only when the
 content of its inputs changes. Each level runs at a pinned thread count,
@@ -305,9 +368,13 @@ hand-off set with stand-alone SDCs and the committed models, CI with
 coverage, release 1.0, release 1.1 with the line disable ECO, the fold of
 release 1.1 into the main line, release 1.2's tile clock gating, outlines
 and layouts of both levels, the APB slave that takes no access while held in
-reset, and release 1.2 with its release run.
+reset, release 1.2 with its release run, and release 1.3's antenna diodes at
+every tile and SRAM edge with the strict antenna check at both levels.
 
-Open: nothing of release 1.2. Open items stand in `tb/pending`, not in
+Open: the `--release` run of release 1.3's top, to be repeated now that the
+tile is signed off (its lvs ended ERROR because the run began before the
+tile's had passed; every other check passed, and LVS passed alone). Release
+1.3 is not signed off until it passes. Open items stand in `tb/pending`, not in
 `signoff/pending`, while the bench is locked, because the locked copy holds
 its own pending list and the command reads only one; it is empty.
 
@@ -320,24 +387,42 @@ Left out or not run, and weaknesses, with reasons:
 - The CI run's function checks build the locked release 1.1 bench four times
   (bench and mutants at each level). A build takes 30 to 48 minutes on this
   machine under load, so CI takes about 85 minutes, far over its aim of 20.
-- Two top mutants survive the locked bench (release-1.2): the clock
+- Two top mutants survive the locked bench (release-1.2 and release-1.3): the clock
   inverted at the CLK pin of one tile's `u_gate_y1` gate (survivor 7, new
   with the group gates), and `u_ready_reset_sync.stage[0]` stuck at 1
   (survivor 102); one tile control mutant survives it, `res_valid` never
   reset (survivor 107). The bench is held equal to its locked copy, so no
   test can be added for them in this change. Both levels' mutant checks
   still pass their bars.
-- The top's excepted endpoints rose from 2,640 (top-so-5) to 3,302 on the
-  release build with the same constraints; the cause was not traced
-  (`runs/signoff_runs.rst`).
-- The tile's hold margin at sign-off is +0.028 ns (fast corner), on the input
-  register's D pins, which now take the port buffers directly with no hold
+- The top's excepted endpoints rose from 2,640 (top-so-5) to 3,302 on release
+  1.2's build and are 3,292 on release 1.3's, with the same constraints; the
+  cause was not traced (`runs/signoff_runs.rst`).
+- The tile's hold margin at sign-off is +0.027 ns (fast corner), on the input
+  register's D pins, which take the port buffers directly with no hold
   multiplexer in front (tile-so-7).
 - The kit's extra DRC rules and the density rules at the release, which the
-  command leaves out for a design of over 10,000 cells (both levels). The
-  top also sets `[decks] extra_rules = false` for its working runs. They have
-  not run on release 1.2's layouts. On the ECO's GDS of release 1.1 they ran
-  once in a working run (862 rules, 0 markers, density not checked).
+  command leaves out for a design of over 10,000 cells. The top also sets
+  `[decks] extra_rules = false` for its working runs, and they have not run on
+  its 1.2 or 1.3 layouts. On the tile of release 1.3 the extra rules ran in a
+  working run (tile-lvs-1.3, 862 rules, 0 markers). Density has not been
+  checked at either level.
+- Sign-off's antenna check reads tiles and SRAMs through their LEFs only, so
+  the project's strict check of the kit's deck (`scripts/check_antenna_strict.py`)
+  stands in for the metal and gates inside them. It lets a cumulative metal
+  ratio of up to 220 stand, as the command's notes allow for this deck; in
+  release 1.3 one top net, `stage_point[58]` into the repair buffer
+  `wire20848`, reads 200.1 on Metal3, which check_antennas passes. The check
+  takes about 20 minutes on the top and runs only in `make signoff`, not in
+  CI.
+- The top's clock-pin slew at sign-off rose from 59 ps (release 1.2) to
+  100 ps in release 1.3, against the 150 ps limit; the cause was not traced.
+- One SRAM input, `A_DIN[31]` of `bank[1].slice[0]`, has no diode on its own
+  net: the final stage put a buffer beside the pin for its slew, and the
+  diode stayed on the net ahead of that buffer.
+- The strict check read 821.0 on Metal3 for the `tile[4]` net of release
+  1.2's top rebuilt from its release commit, where the report of that layout
+  gave 575. The top's route is not exactly repeatable (see Building), so the
+  two layouts need not be equal; the same three tiles' nets failed in both.
 - The lock check read N/A in release 1.0's run, whose clone had no locked
   files beside it; release 1.1's run had them and the lock passed at both
   configurations.
@@ -353,8 +438,8 @@ Left out or not run, and weaknesses, with reasons:
 - The flow and sign-off time the standard cells with the Liberty of the
   OpenROAD flow scripts' platform (revision 0.1.3). With the kit's own
   revision 0.1.4, top-be-8 read −0.003 ns of hold at the fast corner, and
-  release 1.2's layouts read +0.021 ns flat at the fast corner (flat-1.2-3);
-  releases 1.0 and 1.1 have not been timed with it.
+  release 1.2's layouts read +0.036 ns flat at the fast corner (flat-1.2-4);
+  releases 1.0, 1.1 and 1.3 have not been timed with it.
 - SRAM power and timing rest on the kit's SRAM models and are estimates; the
   kit's fast SRAM model is characterized at −55 C.
 - Reset recovery and removal are timed in functional mode only; in shift

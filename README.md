@@ -13,8 +13,8 @@ its own 50 MHz clock. The top level is `thp_top`.
 ## Release 1.3 (antenna diodes), not yet signed off at the top
 
 Release 1.3 puts an antenna diode beside every gate whose net crosses a tile
-or SRAM edge, joined to it on the lowest metal, so that the metal on either
-side of the edge never charges a gate alone. Each tile has a diode abutting
+or SRAM edge, joined to it on the lowest metal, so that no gate behind an
+edge is unprotected while the metal layers are built. Each tile has a diode abutting
 each gate that an input drives, and the top has one beside each SRAM input
 and, as before, beside each tile input pin and each gate that a tile output
 drives. Sign-off's antenna check reads the tiles and SRAMs only through their
@@ -37,8 +37,8 @@ which hardened blocks it may take as black boxes. LVS then passed 11 of 11 in a 
 of its own on the same GDS once the tile's release run had passed
 (top-lvs-1.3), but the top's verdict stays SIGNOFF FAIL until one whole
 `--release` run passes. The step left is that run of the top, started after
-the tile's, about two and a half hours here.
-Every figure in the table comes from these runs unless the row names another.
+the tile's, about two and a half hours here. Every figure in the table comes
+from these runs unless the row names another.
 
 | Target (specification, and the goals) | Limit | Measured, release 1.3 | Release 1.2 | Run |
 | --- | --- | --- | --- | --- |

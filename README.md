@@ -308,6 +308,7 @@ to DR21). The derivation is in the specification
 | `tests/cases/` | generated stimulus and expected results |
 | `tests/xprop/` | four-state simulation in Icarus |
 | `tests/faults/` | faults of this design that sign-off plants (patches and damaged inputs) |
+| `tests/antenna/` | the probe layouts on which the strict antenna check must fail or pass |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library (`flow/lib`) and per-level stage scripts |

@@ -416,7 +416,12 @@ Left out or not run, and weaknesses, with reasons:
   takes about 20 minutes on the top and runs only in `make signoff`, not in
   CI.
 - The top's clock-pin slew at sign-off rose from 59 ps (release 1.2) to
-  100 ps in release 1.3, against the 150 ps limit; the cause was not traced.
+  100 ps in release 1.3, against the 150 ps limit. The worst pin, the clock
+  of `command_data[144]$_DFF_P_`, hangs on a branch net of the
+  `u_coef_access.payload_clock` tree (`clknet_3_6_0_…`) beside four leaf
+  buffers, 224 um from the `sg13g2_buf_16` that drives it, as the tree
+  builder placed it (read from the final database); the tree was left as
+  built.
 - One SRAM input, `A_DIN[31]` of `bank[1].slice[0]`, has no diode on its own
   net: the final stage put a buffer beside the pin for its slew, and the
   diode stayed on the net ahead of that buffer.

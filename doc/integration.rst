@@ -97,10 +97,9 @@ Release 1.3 puts an antenna diode beside every gate whose net crosses a tile
 or SRAM edge, joined to it on the lowest metal. The function, the clocks, the
 pins and their order and both outlines are release 1.2's. It is a new base
 built from RTL. In its release run (release-1.3, ``runs/release_1.3.rst``) the
-tile ended SIGNOFF PASS, and the top passed every check but LVS, which had
-started before the tile was signed off and passed in a run of its own once it
-was. The top's sign-off is therefore to be run again before 1.3 is released,
-and release 1.2 stays the signed-off one. The LEF and the slow and fast
+tile ended SIGNOFF PASS, and the top ended SIGNOFF PASS in its sign-off
+repeated after the tile's (top-release-1.3b); release 1.3 is commit 65e75cb
+and the signed-off release. The LEF and the slow and fast
 Liberty of 1.3 are in ``models/release_1.3/``; the LEF differs from 1.2's only
 in the obstruction outline at the south edge.
 

@@ -29,12 +29,20 @@ The top's run started at 01:16, while the tile's release run was still going
 and before any tile run had passed drc and lvs; the tile runs that did
 (tile-lvs-1.3 at 01:51, the release run at 02:06) came later. Both had ended
 before the top's lvs did, at 02:31, so the check appears to settle at its
-start which hardened blocks it may take as black boxes. The LVS run of the
-top alone, started after the tile's release run, passed 11 of 11 items, with
-the tile taken from its release run's report. The top's verdict
-is therefore SIGNOFF FAIL, with 32 checks passed, and release 1.3 is not signed off until a whole
-``--release`` run of the top, started after the tile's, passes. That run has
-not been made yet.
+start which hardened blocks it may take as black boxes. The LVS run of the top alone,
+started after the tile's release run, passed 11 of 11 items (top-lvs-1.3).
+
+The top's ``--release`` run was then repeated (top-release-1.3b), in the
+next session, on the same build folder, which that session kept, and in a
+new checkout of 65e75cb with the locked limits copied beside it. Every
+stage's recorded input hashes (the ``.sha256`` files of both levels'
+synthesis, stages, views and GDS) were compared with the content of the
+files in that checkout and all were equal, so nothing was rebuilt. The
+run ended SIGNOFF PASS with 33 checks passed, lvs 11 of 11 with the tile
+taken from its release run's report
+(``runs/excerpts/release-1.3b-thp_top.txt``). Its figures in ``report.json``
+equal those of the first run but for the bench's simulation time. Release
+1.3 is commit 65e75cb.
 
 Steps
 -----
@@ -102,7 +110,7 @@ Steps
    * - Top sign-off, ``signoff run signoff/thp_top.toml --release -j 10``
      - 651d376 at its start
      - SIGNOFF FAIL: 32 checks passed, among them record 20 of 20, faults 6
-       of 6 and levels; lvs ERROR (see above)
+       of 6 and levels; lvs ERROR (see above); repeated as top-release-1.3b
      - 179 min (01:16 to 04:15), faults 78 min
    * - Top LVS, ``signoff run signoff/thp_top.toml --only lvs -j 2`` into
        ``build/signoff/thp_top_lvs`` (run top-lvs-1.3), after the tile's
@@ -111,6 +119,12 @@ Steps
      - lvs 11 of 11, the tile taken as a black box from its release run's
        report, the SRAMs as the kit's
      - 11 min (02:38 to 02:49)
+   * - Top sign-off repeated, ``signoff run signoff/thp_top.toml --release -j
+       12`` (run top-release-1.3b), next session, same build folder
+     - 65e75cb
+     - SIGNOFF PASS, 33 checks passed, among them lvs 11 of 11, record 20
+       of 20, faults 6 of 6 and levels
+     - 167 min (05:38 to 08:25), faults 81 min
    * - Top record of power (``--record --only size,bench,power,goals``),
        beside the top's sign-off
      - 651d376

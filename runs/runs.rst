@@ -444,10 +444,10 @@ that far.
      - 404,631 um2 top cells
    * - Release 1.3, both levels from RTL, signoff --release
      - release-1.3
-     - c509090 to 0162b2f (steps and commits in ``release_1.3``)
-     - SIGNOFF PASS at ``thp_tile`` (30 checks); SIGNOFF FAIL at ``thp_top``, 32
-       checks passed and lvs ERROR from the run order (lvs 11 of 11 alone in
-       top-lvs-1.3); own scripts 11 of 11
+     - c509090 to 65e75cb (steps and commits in ``release_1.3``)
+     - SIGNOFF PASS at ``thp_tile`` (30 checks) and at ``thp_top`` (33
+       checks, top-release-1.3b, repeated after a first run whose lvs ended
+       ERROR from the run order); own scripts 11 of 11
      - +0.866 ns (top), +0.235 ns (tile)
      - 0
      - +0.061 ns (top), +0.027 ns (tile)

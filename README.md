@@ -10,7 +10,7 @@ its own 50 MHz clock. The top level is `thp_top`.
 
 ![Release 1.3's routed top: SRAMs in the west block, six tiles in the east block, the spine between the rows, TopMetal straps over all](runs/thp_top_release_1.3.png)
 
-## Release 1.3 (antenna diodes), not yet signed off at the top
+## Release 1.3 (antenna diodes)
 
 Release 1.3 puts an antenna diode beside every gate whose net crosses a tile
 or SRAM edge, joined to it on the lowest metal, so that no gate behind an
@@ -25,20 +25,21 @@ check fails three nets into tile inputs, as the kit's deck as shipped does not
 (`runs/antenna_diodes.rst`). The function, clocks, pins, pin order and
 outlines are release 1.2's, and the locked bench and limits are unchanged.
 
-Release 1.3 is not yet signed off at the top level, so release 1.2
-(ab9da13) stays the last signed-off release. Run release-1.3 built both
-levels from RTL in this checkout, in a build folder that started empty this
-session, and ran `signoff run --release` at both levels, the own checks and
-the IR-drop sum, each step from committed files (`runs/release_1.3.rst`). The
-tile ended SIGNOFF PASS with 30 checks passed. The top's run passed every
-other check, but its lvs ended ERROR, because that run started before any run
-had signed off the tile's GDS, and the check appears to settle at its start
-which hardened blocks it may take as black boxes. LVS then passed 11 of 11 in a run
-of its own on the same GDS once the tile's release run had passed
-(top-lvs-1.3), but the top's verdict stays SIGNOFF FAIL until one whole
-`--release` run passes. The step left is that run of the top, started after
-the tile's, about two and a half hours here. Every figure in the table comes
-from these runs unless the row names another.
+Release 1.3 is commit 65e75cb, at which its last run was made; later
+commits change documents only. Run release-1.3 built both levels from RTL in
+a build folder that started empty, and ran `signoff run --release` at both
+levels, the own checks and the IR-drop sum, each step from committed files
+(`runs/release_1.3.rst`). The tile ended SIGNOFF PASS with 30 checks passed.
+The top's first `--release` run passed every other check, but its lvs ended
+ERROR, because that run started before any run had signed off the tile's
+GDS, and the check appears to settle at its start which hardened blocks it
+may take as black boxes. The top's run was then repeated after the tile's release run
+(top-release-1.3b), on the same build folder in a new checkout of 65e75cb, in
+which every stage's recorded input hashes equal the content of the files:
+`thp_top` ended SIGNOFF PASS with 33 checks passed, the lock compared and
+passed, with `tb/pending` empty. Both levels of release 1.3 are signed off.
+Every figure in the table comes from these runs unless the row names
+another; the top's figures in top-release-1.3b equal those of its first run.
 
 | Target (specification, and the goals) | Limit | Measured, release 1.3 | Release 1.2 | Run |
 | --- | --- | --- | --- | --- |
@@ -64,14 +65,14 @@ from these runs unless the row names another.
 | Reset recovery and removal (DR10) | slack at least 0 | +5.640 ns (slow) and +1.171 ns (fast) | +6.239 and +1.010 ns | release-1.3 (flat timing) |
 | Clock slew and port registers | 150 ps typical, 300 ps off the mean | tile clock-pin slew 46 ps, port skew 0.152 ns; top clock-pin slew 100 ps, latency 2.788 ns, port skew 0.197 ns, clocks 16 of 16 items | 49 and 59 ps | release-1.3 |
 | Slew, capacitance, fanout | no violation | 0 at both levels (electrical 19 of 19 each) | 0 | release-1.3 |
-| Routing, DRC (main rules), LVS | no violation | 0 router violations at both levels; main rules 0 markers at both; LVS tile 8 of 8, top 11 of 11 in a run of its own after the tile's sign-off (top-lvs-1.3; ERROR in the top's release run, see above) | the same | release-1.3 |
+| Routing, DRC (main rules), LVS | no violation | 0 router violations at both levels; main rules 0 markers at both; LVS tile 8 of 8, top 11 of 11 | the same | release-1.3 (top-release-1.3b) |
 | Kit's extra DRC rules | no violation | tile 0 markers over 862 rules (tile-lvs-1.3); not run on the top | not run | release-1.3 |
 | TopMetal2 spacing (TM2.bR) | no violation | 0 of 94 polygons | 0 of 94 | release-1.3 (own check) |
 | Scan chains, shift simulation on the final netlists | every chain | tile 4 of 4 (1,470 flops), top 9 of 9 (11,428 flops) | the same | release-1.3 (scan shift) |
 | Static IR drop | 3% in all (2.0% tile, 1.0% top) | tile 0.080%, top 0.105%, sum 0.185% on VDD (VSS 0.179%) | 0.218% on VDD | release-1.3 |
 | Mutants and coverage, the design's own bench | 85% of 30, 70% of 20; 90% lines and branches | tile 100% and 95.0%, coverage 100% and 100%; top 96.7% and 95.0% (survivors 7 and 102), coverage 100.0% and 99.3% | the same | release-1.3 |
 | Faults of this design | each caught | tile 5 of 5; top 6 of 6 | 5 of 5 and 6 of 6 | release-1.3 |
-| Sign-off | SIGNOFF PASS at both levels with --release | `thp_tile` SIGNOFF PASS (30 checks passed); `thp_top` SIGNOFF FAIL, 32 checks passed and lvs ERROR from the run order alone | PASS at both | release-1.3 |
+| Sign-off | SIGNOFF PASS at both levels with --release | `thp_tile` SIGNOFF PASS (30 checks passed); `thp_top` SIGNOFF PASS (33 checks passed) | PASS at both | release-1.3 (top: top-release-1.3b) |
 
 ## Release 1.2 (power recovery)
 
@@ -146,6 +147,9 @@ link to an empty folder:
     make signoff RELEASE=1
 
     git clone REPO thp && cd thp && git checkout ab9da13   # release 1.2
+    make signoff RELEASE=1
+
+    git clone REPO thp && cd thp && git checkout 65e75cb   # release 1.3
     make signoff RELEASE=1
 
 The line disable ECO's patch, flow, cell script, sign-off configuration and
@@ -370,12 +374,10 @@ coverage, release 1.0, release 1.1 with the line disable ECO, the fold of
 release 1.1 into the main line, release 1.2's tile clock gating, outlines
 and layouts of both levels, the APB slave that takes no access while held in
 reset, release 1.2 with its release run, and release 1.3's antenna diodes at
-every tile and SRAM edge with the strict antenna check at both levels.
+every tile and SRAM edge with the strict antenna check at both levels, and
+its release run.
 
-Open: the `--release` run of release 1.3's top, to be repeated now that the
-tile is signed off (its lvs ended ERROR because the run began before the
-tile's had passed; every other check passed, and LVS passed alone). Release
-1.3 is not signed off until it passes. Open items stand in `tb/pending`, not in
+Open items stand in `tb/pending`, not in
 `signoff/pending`, while the bench is locked, because the locked copy holds
 its own pending list and the command reads only one; it is empty.
 

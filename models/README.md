@@ -14,6 +14,6 @@ describe the whole set.
 | `release_1.0/` | 1.0, commit fd92666 | `make handoff BLOCK=thp_top` at that commit |
 | `release_1.1/` | 1.1, the line disable ECO on release 1.0's routed top, commit c1607e8 | `make eco` at that commit |
 | `release_1.2/` | 1.2, the power recovery, a new base built from RTL (release commit ab9da13, written from run release-1.2) | `make handoff BLOCK=thp_top` at ab9da13 |
-| `release_1.3/` | 1.3, the antenna diodes, a new base built from RTL (written from run release-1.3, whose top sign-off is still to be repeated; see the README) | `make handoff BLOCK=thp_top` at 16d966a |
+| `release_1.3/` | 1.3, the antenna diodes, a new base built from RTL (written from run release-1.3, release commit 65e75cb) | `make handoff BLOCK=thp_top` at 16d966a |
 
 The views of earlier releases stay as they were released.

@@ -129,8 +129,17 @@ Steps
        beside the top's sign-off
      - 651d376
      - stopped after 45 minutes, before its power check, to leave the cores
-       to the sign-off runs; the top's power row was not renewed (see below)
+       to the sign-off runs; repeated as top-record-1.3c
      - \
+   * - Top record of power, repeated: ``signoff run signoff/thp_top.toml
+       --record --only size,bench,power,goals -j 8`` (run top-record-1.3c),
+       after top-release-1.3b
+     - b3a6cee
+     - power 171.05 mW with each tile at its own 16.96 mW; goals failed only
+       on the die area, which this run does not measure; 7 figures written,
+       the top's power row of ``runs/signoff.csv`` renewed (171.36 to
+       171.051 mW)
+     - 49 min (08:26 to 09:15)
    * - IR-drop sum, ``scripts/power/ir_sum.py``
      - 0162b2f
      - pass; VDD 0.1846% (tile 0.0801%, top 0.1045%), VSS 0.1788%, against 3%
@@ -217,5 +226,5 @@ What was not run
   checked at neither level.
 - Flat timing with the kit's Liberty revision 0.1.4 (run flat-1.2-4 on
   release 1.2's layouts) was not repeated on release 1.3's.
-- The top's power row of ``runs/signoff.csv`` was not renewed; the top's
-  record check compared the new figure with release 1.2's 171.36 mW.
+- The top's record check in both top sign-off runs compared its power with
+  release 1.2's 171.36 mW; the row was renewed afterwards (top-record-1.3c).

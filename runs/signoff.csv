@@ -29,7 +29,7 @@ thp_top,exceptions,20
 thp_top,hold_slack_ns,0.061142
 thp_top,max_delays_ns,70
 thp_top,period_ns,10
-thp_top,power_mw,171.36
+thp_top,power_mw,171.051
 thp_top,setup_slack_ns,0.865645
 thp_top,synth_cells,6927
 thp_top,timed_endpoints,17331

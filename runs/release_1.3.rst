@@ -140,6 +140,14 @@ Steps
        the top's power row of ``runs/signoff.csv`` renewed (171.36 to
        171.051 mW)
      - 49 min (08:26 to 09:15)
+   * - Tile record of power, ``signoff run signoff/thp_tile.toml --record
+       --only size,bench,power,goals -j 4`` (run tile-record-1.3c), beside
+       top-record-1.3c
+     - b3a6cee
+     - bench 13 of 13, power 16.963 mW; goals failed only on the die area,
+       which this run does not measure; 7 figures written, the tile's power
+       row of ``runs/signoff.csv`` renewed (17.1202 to 16.9633 mW)
+     - 92 min (08:26 to 09:58)
    * - IR-drop sum, ``scripts/power/ir_sum.py``
      - 0162b2f
      - pass; VDD 0.1846% (tile 0.0801%, top 0.1045%), VSS 0.1788%, against 3%
@@ -226,5 +234,6 @@ What was not run
   checked at neither level.
 - Flat timing with the kit's Liberty revision 0.1.4 (run flat-1.2-4 on
   release 1.2's layouts) was not repeated on release 1.3's.
-- The top's record check in both top sign-off runs compared its power with
-  release 1.2's 171.36 mW; the row was renewed afterwards (top-record-1.3c).
+- The record checks of the release runs compared power with release 1.2's
+  rows (tile 17.12 mW, top 171.36 mW); both rows were renewed afterwards
+  (tile-record-1.3c, top-record-1.3c).

@@ -11,7 +11,7 @@ thp_tile,excepted_endpoints,0
 thp_tile,exceptions,1
 thp_tile,hold_slack_ns,0.026921
 thp_tile,period_ns,10
-thp_tile,power_mw,17.1202
+thp_tile,power_mw,16.9633
 thp_tile,setup_slack_ns,0.234709
 thp_tile,synth_cells,19389
 thp_tile,timed_endpoints,10620

@@ -25,8 +25,9 @@ check fails three nets into tile inputs, as the kit's deck as shipped does not
 (`runs/antenna_diodes.rst`). The function, clocks, pins, pin order and
 outlines are release 1.2's, and the locked bench and limits are unchanged.
 
-Release 1.3 is commit 65e75cb, at which its last run was made; later
-commits change documents only. Run release-1.3 built both levels from RTL in
+Release 1.3 is commit 65e75cb, at which its last sign-off run was made;
+later commits change documents and renew the power rows of
+`runs/signoff.csv` (tile-record-1.3c, top-record-1.3c). Run release-1.3 built both levels from RTL in
 a build folder that started empty, and ran `signoff run --release` at both
 levels, the own checks and the IR-drop sum, each step from committed files
 (`runs/release_1.3.rst`). The tile ended SIGNOFF PASS with 30 checks passed.
